@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in it, and later by a second reading of cases. They worked concrete cases through the plan by hand and ran nothing. Every finding below was checked against the plan, and the plan was changed where it failed. Bench runs are named by their ``+test`` argument (tb/giant_pip_tb.sv), flow runs by their record in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run that covers it
+   * - R1
+     - After reset the host writes a lane constant with no row group loaded. The idle gate, the lane gate and the constant's leaf gate are all closed, so the register never sees an edge, the write is acknowledged anyway, and the first row group is pruned against the old constant.
+     - serious
+     - A register access opens the idle gate and the target lane's gate for the cycles it needs, and the constant's leaf gate is enabled by the write itself.
+     - ``registers``: every lane window written while idle and read back, then a prune whose skip list depends on every constant word.
+   * - R2
+     - One column, page 0 passes and pages 1 to 255 fail. If the last range carried ``skip_tlast``, the range could not leave before the end of the row group, about 265 cycles late.
+     - serious
+     - Ranges leave as soon as they close, and every row group ends with its own empty end beat.
+     - ``latency``: sparse single-column case with the 16-cycle assertion on every range.
+   * - R3
+     - Column X passes every page (one range closing at page 255) AND column Y passes every other page. A node that waits for closed ranges cannot step until X's range closes, Y's queue fills and its reads stall.
+     - serious
+     - The streams carry per-page tokens whose ends are the frontier, and a node decides on its two heads alone.
+     - ``latency``: X all pass AND Y alternate, and X sparse OR Y sparse, with the 16-cycle assertion and the prune cycle count.
+   * - R4
+     - At full stream rate loading costs the same per cycle whatever the lane count, so a back-to-back two-column run would draw about as much as six columns.
+     - serious
+     - The two-column run keeps the six-column row-group cadence and idles between. The write bus is registered only into the target lane, and disabled lanes stay gated.
+     - ``idle``, ``two_column`` and ``workload`` runs and the power-ratio script (first full pass).
+   * - R5
+     - ``(a OR b OR c) AND (d OR e OR f)`` cannot be placed on ``((L0 L1)(L2 L3))(L4 L5)`` by any lane assignment.
+     - serious
+     - The specification lists the shapes that fit and maps the others conservatively, on a lane whose terms pass every page.
+     - model/trees.py over every AND/OR tree of up to six columns, and the ``tree`` bench run.
+   * - R6
+     - A 64-bit constant is two writes and a predicate many more, so a prune that starts between two writes uses a torn predicate and can skip matching rows.
+     - serious
+     - ``HOLD``: from the first configuration write the loader starts no row group until the host writes ``COMMIT``.
+     - ``rewrite``: predicate rewritten while row groups stream, each skip list matches the old or the new predicate.
+   * - R7
+     - ``reg_req`` went straight from the pin into the core's synchronizer, so the 5 ns budget timed no flop and the fields could settle after the core sampled them.
+     - serious
+     - Every ``reg_`` input is captured in ``reg_clk`` port registers, only the registered request is synchronized, and the held fields are bounded by a one-period maximum delay.
+     - Sign-off ``crossings`` and ``constrained``, and the bench's ``reg_clk`` at several phases and periods in every run.
+   * - R8
+     - A lane enabled in the middle of a load reads stale words for the pages it missed, and an enabled lane with no beats reads stale words too.
+     - serious
+     - Enable writes are configuration writes, so they wait for the drain. Each lane counts its own pages, and a lane with none is an empty stream.
+     - ``rewrite``: enable written at several beat positions, and an enabled lane with no beats.
+   * - R9
+     - The platform's SRAM models OR each write into the old word and start as X, so the second row group's keys are ORed with the first's.
+     - serious
+     - The project's own macro models replace the word, and every use of ``rd_out`` is qualified by the read's valid bit.
+     - Every bench run with several row groups, on RTL and in gate simulation.
+   * - R10
+     - A beat offered in the first idle cycle would have to open the idle gate in the same cycle, and the gating check misses by about 80 ps at SS (estimate).
+     - serious
+     - ``idx_tready`` is a flop, low while the gate is closed. A free-running flop samples ``idx_tvalid`` and opens the gate, and ``idx_tready`` rises a cycle later.
+     - ``wake`` bench run, and clock-gating slack on the idle gate after the clock tree (first full pass).
+   * - R11
+     - One more lane adds about 6,500 placed instances, so the sizing rule may pick seven lanes, for which nothing was planned.
+     - serious
+     - Placed instances are counted without taps, fill or decap, and the plan covers seven lanes (a fourth group and a sixth node).
+     - Cell count at the first placement, recorded in runs/.
+   * - R12
+     - 13,600 scan flops alone take 4,960 um2, so an outline sized for 5,000 um2 of cells starts near 59%.
+     - minor
+     - Cells restated as about 7,000 um2 and the outline as about 240 x 160 um. The register block moved to the gap between the first two groups.
+     - Synthesized area and utilization at the floorplan, in runs/.
+   * - R13
+     - With M8 and M9 only along the 50 um bump lines, the M5 and M6 mesh drops 6 to 7% (estimate).
+     - minor
+     - An M8 and M9 mesh about 10 um apart on each rail, stepped down outside the reserved M7 bands.
+     - Sign-off IR with feed points under the bumps (first full pass).
+   * - R14
+     - Sign-off adds 4 and 2.5 mW per macro to the macros' Liberty power, which already books about 3 mW for a clocked macro.
+     - minor
+     - Kept, because the IR figure then errs high. The report states the macro share.
+     - Sign-off IR report (first full pass).
+   * - R15
+     - Resets are synchronous, so ``idx_tready`` and ``skip_tvalid`` can stay high for two or three cycles after ``rst_n`` falls.
+     - minor
+     - The specification states the delay (effect by the third edge) and counts it into the minimum length.
+     - ``resets``: ports checked from the third edge after the pin falls.
+   * - C1
+     - All nodes intersect. L0 has queued ``[20,30)`` to ``[80,90)`` and L1 jumps from row 20 to 1000 in two pages, so a node output frontier computed from the inputs' frontiers passes row 90 while ``[80,90)`` is still queued, and the parent drops it.
+     - serious
+     - Frontier and ranges travel as one token stream in order, so no frontier can pass a queued range.
+     - ``latency``: the backlog case, with and without back-pressure.
+   * - C2
+     - L0 OR L1 with L0 passing ``[0,100)`` and L1 passing ``[50,200)``. Depending on timing the skip list could be ``[0,100)`` and ``[50,200)``, a trimmed pair, or ``[0,200)``.
+     - serious
+     - Skip-list ranges are sorted, disjoint and maximal, built from row sets, so the result is ``[0,200)`` whatever the timing.
+     - ``latency``: the union case with and without back-pressure; the ``random`` runs compare every skip list exactly.
+   * - C3
+     - Under back-to-back row groups a configuration write waits for a gap between row groups that never comes, and the register port hangs.
+     - serious
+     - A configuration write sets ``HOLD`` when the core first sees it, so the loader stops at the next boundary and the write completes after the drain.
+     - ``rewrite``: configuration written while row groups stream back to back.
+   * - C4
+     - After a core reset the loader accepts row groups before the host has reloaded the predicate, and every beat goes to a disabled lane, so the reader gets an empty skip list.
+     - serious
+     - A core reset sets ``HOLD``, so ``idx_tready`` stays low until ``COMMIT``, at power-up too.
+     - ``resets``: core reset with ``idx_tvalid`` held high, no beat accepted before ``COMMIT``.
+   * - C5
+     - A register-port reset while a write waits in the core leaves the write pending, and its later acknowledge is taken as the acknowledge of the host's next access.
+     - serious
+     - The core cancels an access whose synchronized request falls before it is performed, and the minimum ``reg_rst_n`` length covers that fall and the acknowledge's return to low.
+     - ``resets``: register-port reset during a waiting write, followed by a different access whose data is checked.

@@ -1,0 +1,179 @@
+giant-pip design plan
+=====================
+
+giant-pip is the page-index range pruner of one scan engine. For each row group it is loaded with the page index of up to six columns, tests every page of every column against that column's predicate terms, turns the passing pages into row ranges, combines the columns as the predicate tree says, and sends the surviving row ranges to the reader as a skip list. It is one flat block in ASAP7, timed at 1.125 GHz at SS (0.63 V, 100 C), with a register port on its own 100 MHz clock. What the block does at its ports is in the interface specification (doc/interface.rst). This page explains how it is built and why.
+
+The size parameter ``LANES`` is the number of column lanes. It is accepted from 4 to 7 and built at 6, so the block holds twelve SRAM macros.
+
+Data flow
+---------
+
+=====================  =========  ==============================================================
+unit                   count      job
+=====================  =========  ==============================================================
+``pip_loader``         1          takes index beats, writes one page of one lane per beat, starts the prune on ``idx_tlast``
+``pip_lane``           LANES      reads its SRAMs one page per cycle, evaluates four terms, turns pages into tokens, queues them
+``pip_term_eval``      LANES      the lane's comparators, with precomputation on the high halves
+``pip_merge_node``     LANES - 1  intersects or unions two token streams, or passes one of them
+``pip_skip_writer``    1          turns the root's tokens into maximal ranges and drives the skip-list stream
+``pip_token_fifo``     per queue  token queue with tail merge
+``pip_reg_port``       1          ``reg_clk`` side of the register port
+``pip_config``         1          register file, commit and hold, counters, the configuration bus to the lanes
+wrappers                          ``pip_sram_key`` (256x128), ``pip_sram_page`` (256x64), ``pip_clock_gate``, ``pip_sync``
+=====================  =========  ==============================================================
+
+A row group arrives as index beats, one page of one column each. The loader registers the beat and the target lane registers it again, so the 256-bit write bus toggles only into the lane that is written. The lane writes the keys into its 256x128 and the row information into its 256x64 in the same cycle. When the beat with ``idx_tlast`` has been written, every enabled lane reads its pages in order, one per cycle, evaluates them and sends one token per page into its queue. The merge nodes combine the lanes' token streams two at a time, and the skip writer turns the root's stream into ranges.
+
+Token streams
+-------------
+
+Columns have different page boundaries, so one lane can be far ahead of another in rows, and a node must never wait for a range of one column to close before it can decide the other. We therefore pass the row line itself down the tree rather than closed ranges. A token ``{start, end, pass}`` says that the rows from the previous token's end up to ``start`` are out, and the rows from ``start`` to ``end`` are in when ``pass`` is set and out when it is not. Each page with rows gives one token, and each row group's stream ends with an end token whose ``end`` is infinite. Every token's end is the stream's frontier, and because frontier and ranges travel in the same registers in order, no frontier can ever overtake a range that is still queued.
+
+A node holds one head token from each input. It forms one output token covering the rows from its position up to ``m``, the smaller of the two heads' ends, and pops the head or heads that end at ``m``. For an intersection the output passes when both heads pass and their in-parts overlap, and starts at the later of the two starts. For a union it passes when either head's in-part starts before ``m``, and starts at the earlier one. A head that stays has its start moved up to ``m`` if it started before, so the next token never reaches back before rows already sent. Left and right pass one input and discard the other's tokens, and the node sends its end token only when both inputs have ended, so every queue is empty between row groups. The compare-and-advance needs five 33-bit compares of the two heads, all in parallel, and a small select, so it fits in one cycle from head registers to head registers.
+
+For example, with L0 passing ``[20,30)``, ``[40,50)``, ``[60,70)``, ``[80,90)`` and L1 failing rows 0 to 80 and passing from 80 to 1000, an intersect node receives L0's eight tokens and L1's tokens ``[0,20)`` out, ``[20,80)`` out and ``[80,1000)`` in. It sends out tokens for rows up to 80 and then ``[80,90)`` in, whatever the queues' fill, because the node only ever looks at the two heads.
+
+Every queue merges an incoming token into its tail entry when that entry is not the one being read (two or more entries held). An out token is replaced by whatever follows it, and an in token absorbs a following in token that starts where it ends. So a stalled stream collapses into a few long tokens instead of filling its queue, and when nothing stalls every page still reaches the next node at once. With every page passing, the six lanes' tokens collapse as fast as the root falls behind, and a row group takes about 256 cycles plus the pipeline.
+
+The skip writer keeps one open range. An in token that starts where the open range ends extends it, and any other token closes it. The ranges on ``skip_tdata`` are therefore sorted, disjoint and maximal, and the same row sets always give the same skip list, whatever the back-pressure. The end token closes the open range and adds the end beat.
+
+Lane
+----
+
+A lane's term evaluator compares the page's minimum key with a per-term constant A and its maximum key with a per-term constant B. Equal, less, greater, between and their inclusive forms all map onto the two unsigned 64-bit compares and two 3-bit masks (interface specification, Page predicate). The four terms' eight 64-bit constants sit in registers inside the lane next to the comparators they feed, behind their own clock gates, so no constant crosses the die.
+
+The compare uses precomputation. The first stage compares the high 32 bits of all eight pairs. The page's low halves are loaded into the second stage only when some enabled compare's high halves are equal on that side, through their own clock gate, and otherwise hold. With real key distributions the high halves decide nearly every page, so the 32-bit low comparators and their registers rarely switch.
+
+A lane reads its key SRAM only when one of its terms is a compare, and its page SRAM whenever it has pages to evaluate. A lane issues a read only while its queue has room for every page in flight and the end token, so a stall never drops a page.
+
+Pipeline and latency
+--------------------
+
+``E0`` is the edge that accepts the beat with ``idx_tlast``.
+
+==========================================================  ==============
+stage                                                       edge or cycles
+==========================================================  ==============
+loader register holds the beat                              E0
+lane write register                                         E0 + 1
+SRAM write of the last page                                 E0 + 2
+read of page ``i``                                          E0 + 3 + i
+high-half compares, low halves held or loaded               1
+low-half compares, terms, lane result, range end sum        1
+token written into the lane queue                           1
+lane queue to head register of the first node               1
+three merge levels, head to queue, queue to next head       6
+skip writer head, range closed into the output queue        1
+output register, ``skip_tvalid``                            1
+total from the closing read to ``skip_tvalid``              12, budget 16
+==========================================================  ==============
+
+A six-lane row group of 256 pages, every page passing, reads its last page at ``E0 + 258``. The end tokens follow one cycle behind the last page, and the end beat leaves about 13 cycles later, so the prune takes about 272 cycles from ``E0`` to the acceptance of the end beat, against the limit of 300. The bench prints this as ``FIGURE prune_cycles N`` in its workload run and asserts the 16-cycle bound for every range against the closing-read rule.
+
+Memories
+--------
+
+=====================  ==================================  ========  ========================================  ======
+macro                  use                                 per lane  read                                      write
+=====================  ==================================  ========  ========================================  ======
+fakeram_256x128        minimum and maximum keys            1         prune, only when a compare term is on     load
+fakeram_256x64         first row, row count, null count    1         prune                                     load
+=====================  ==================================  ========  ========================================  ======
+
+The enables follow a known access schedule. ``ce_in`` is high only in a cycle that writes a loaded page or reads a page whose data the evaluator consumes. The platform's simulation models OR each write into the old word and start as X, so the project keeps its own models of both macros (tb/models) in which a write replaces the word and ``rd_out`` goes X after a cycle without ``ce_in``. Everything that looks at ``rd_out`` is qualified by the read's valid bit. The macros have a typical-only Liberty view (218 ps clock to output, 50 ps setup and hold), so sign-off derates them by 10%, and every figure that rests on them is an estimate.
+
+Register port and clock crossing
+--------------------------------
+
+Every ``reg_`` input is captured by ``reg_clk`` port registers, which is what the 5 ns budget times, and ``reg_ack`` and ``reg_rdata`` come from ``reg_clk`` flops. Only the registered request crosses into ``clk``, through a two-flop synchronizer. The registered fields are held by the host until the acknowledge returns, and the core samples them once, in the first cycle it sees the request. They have been stable for at least two ``clk`` cycles by then, and their paths are bounded by a maximum delay of one ``clk`` period. The acknowledge is a level that crosses back through a two-flop synchronizer, and the read data is held in ``clk`` registers while the acknowledge is high and loaded into ``reg_rdata`` on the edge where the synchronized acknowledge rises. Every register lives in ``clk``.
+
+A configuration write sets ``HOLD`` as soon as the core sees it and then waits for the row groups to drain. Setting ``HOLD`` first is what lets the write complete under a stream that offers row groups back to back. A core reset sets ``HOLD`` too, so a stream that starts before the host has configured the block waits for ``COMMIT`` instead of being pruned against an empty configuration.
+
+A configuration write enables the idle gate and the target lane's gate for the cycles it needs, because between row groups both are closed and the write would otherwise be lost.
+
+Resets
+------
+
+Each reset pin passes through a two-flop synchronizer in its own domain, and ``scan_mode`` selects the pin directly so that the tester controls the reset. Every clock gate's enable includes its domain's reset, so a synchronous reset reaches the flops behind a closed gate.
+
+The core reset takes effect at the latest on the third ``clk`` edge after ``rst_n`` falls: up to two edges through the synchronizer and one edge at which the gated flops see it. Every pipeline is cleared in that one edge, because every control register has a synchronous reset. We ask for 8 cycles, which leaves room for a pin that falls just after an edge and for the gates to open.
+
+The register-port reset must also cancel an access that waits in the core. It takes effect on the ``reg_clk`` side within three ``reg_clk`` edges and clears the registered request. The request's fall reaches the core within three ``clk`` cycles (under 3 ns), and the core drops its acknowledge in the next cycle, well inside one more ``reg_clk`` cycle. The acknowledge synchronizer is held in reset meanwhile, so by the fifth ``reg_clk`` edge the core is idle and no stale acknowledge can reach the host. We ask for 8 ``reg_clk`` cycles.
+
+Clocks, gating and modes
+------------------------
+
+``clk`` has an 888 ps period in the SDC (1.126 GHz, a hair faster than asked) with 27 ps setup and 8 ps hold uncertainty. ``reg_clk`` is 10 ns and asynchronous to ``clk``. In scan shift both clock pins are driven at 100 MHz by the tester.
+
+=====  ===========  =========  ======  =======
+mode   scan_mode    scan_en    clk     reg_clk
+=====  ===========  =========  ======  =======
+func   0            0          888 ps  10 ns
+shift  1            1          10 ns   10 ns
+=====  ===========  =========  ======  =======
+
+Capture is not a signed-off mode.
+
+One idle gate near the root stops the whole core when no row group is loading, pruning or draining and no register access is in flight. The register block, the reset synchronizers and the wake-up flop on ``idx_tvalid`` stay on a free branch. An always-clocked flop samples ``idx_tvalid`` and opens the idle gate, and ``idx_tready`` rises a cycle later, so a beat is never offered to a stopped loader and the gate's enable is always a flop output. Below the idle gate each lane has one lane gate at its entry, enabled while the lane is written, prunes, holds tokens or is accessed. Register groups with their own enable (constants, the precomputation low halves, queue entries) sit behind leaf gates. Every gate is a ``pip_clock_gate`` mapped to the ASAP7 ICG, with ``scan_en`` on its test enable. Only the configuration block, the register port and the synchronizers are ungated, so well over 88% of the flops sit behind a gate.
+
+The lane gates add insertion delay to the lane branches, so the tree is balanced across gated and free branches, and the port registers of both streams stay within 30 ps of the mean clock arrival. The SRAM clock pins hang on the register tree.
+
+Scan
+----
+
+Full scan replaces every flop with an ASAP7 scan flop after synthesis and stitches 16 chains by placement, 15 in ``clk`` of about equal length and one in ``reg_clk``. No chain mixes clocks, so no lockup latch is needed, and no chain ends on a synchronizer's first stage. The top RTL declares the scan ports, with ``scan_out`` tied low until the chains are stitched.
+
+Floorplan
+---------
+
+The outline is a 1.5:1 rectangle sized at 52% utilization, counting standard cells and macros. About 13,600 scan flops at 0.36 um2 and 21,000 other cells at about 0.09 um2 come to about 7,000 um2, and the twelve macros to 12,640 um2 (six of 16.72 x 84.0 um and six of 16.72 x 42.0 um). At 52% that is about 38,000 um2 of core, or 240 x 160 um. The outline is fixed at RTL freeze from the measured area.
+
+The data runs west to east, so the lanes stand as three groups of two, (L0 L1), (L2 L3), (L4 L5), from west to east. Each group is two macro columns facing each other across a logic channel about 22 um wide. The west column holds the even lane's 256x128 at the north edge above the odd lane's 256x64 at the south edge, and the east column holds the even lane's 256x64 at the north above the odd lane's 256x128 at the south. The 84 um and 42 um macros stacked in a 160 um column leave a gap of about 34 um between north and south macros. The west column is mirrored (MY) so that both columns' pins face the channel. Each channel holds both lanes' logic and their first merge node. The loader sits in a strip along the west edge, the second merge node in the gap between the first two groups, and the root and the skip writer along the east edge. The register port and the configuration block sit at the south of that first gap, outside any lane channel. The clock enters at the south middle. Macros are never rotated, because their pins are on M4. Seven lanes would add a fourth group at the east holding L6 alone, and a sixth merge node.
+
+Signals route on M1 to M7, and pins sit on M4 (west, east) and M5 (south). A third of the M7 tracks stays free for the scan engine's buses that cross the block, as routing blockages in evenly spaced north-south bands with no block metal in them.
+
+Power grid and IR drop
+----------------------
+
+M8 and M9 carry power only. The grid has rails on M1 and M2, straps on M5 and M6 that also cover the macros' M4 supply pins, and a mesh of M8 and M9 straps about 10 um apart on each rail, stepped down to M6 and M5 through via stacks that stay out of the reserved M7 bands. Straps only along the bump lines would leave the M5 and M6 mesh to spread 8 mA a bump over 50 um, which is several times the allowed drop.
+
+VDD and VSS bumps each sit on a 50 um grid over the block, and the IR analysis feeds each rail at the M9 strap points under its bumps. The limit is 3% per rail at 1.25 times full-load power. Static drop scales with current, so that is 3% / 1.25 = 2.4% at full-load power, which is how the sign-off limit is stated. Each 256x128 counts 4 mW and each 256x64 2.5 mW at full rate. Sign-off adds these to the macros' own Liberty power, which already books about 3 mW for each macro whose clock runs, so the IR figure errs on the high side.
+
+Power targets
+-------------
+
+Standard-cell power is measured on the final netlist with extracted parasitics at the typical corner, from the activity of three bench runs, and macro power is left out of these ratios.
+
+=======================================  ==========================================================================
+target                                   how it is measured
+=======================================  ==========================================================================
+idle at most 15% of full load            bench run with the clock running and no row group, against the workload run
+two-column at most 45% of six-column     the six-column workload's row-group cadence, two lanes enabled, idle for the rest of each period
+at least 88% of flops behind gates       a script over the final netlist
+no SRAM enable without a read or write   per macro and row group in simulation, enabled cycles against pages written and pages consumed
+static IR under 3% at 1.25 times load    sign-off IR at full load against 2.4%
+SLVT at most 35% of instances            a script over the final netlist
+=======================================  ==========================================================================
+
+The two-column figure compares power at one row-group cadence, because the scan engine sets that cadence. Loading is one page per cycle in both cases, so back to back the two would draw about the same power and say nothing about gating. A six-column period is about 1,536 load cycles and 272 prune cycles. Two columns use 512 and 272 of those and idle for the other 1,024. Loading costs the loader and one lane, whichever lanes are enabled, so the two-column load energy is a third of the six-column one only if nothing else toggles per beat. That is why the write bus is registered only into the target lane, and the disabled lanes' gates stay shut. With load and prune costing about the same per active lane and the shared logic about half a lane, the two-column ratio is about 36% plus 0.57 times the idle ratio. The idle power must therefore stay under about 15% for the ratio to pass, and we aim at 8%.
+
+Size and the choice of LANES
+----------------------------
+
+=======================================  ======  ====================
+unit                                     flops   cells (estimate)
+=======================================  ======  ====================
+lane (x6)                                1,550   4,100
+merge node (x5)                          400     1,000
+skip writer                              600     1,200
+loader                                   220     600
+configuration, register port, control    550     2,400
+total                                    about 12,800   about 33,000
+=======================================  ======  ====================
+
+Clock tree, hold buffers at the 1,272 SRAM inputs (the macros need 50 ps of hold), other hold buffers and repair should bring placement to about 43,000 to 45,000 instances at six lanes. Placed instances are counted as placed standard cells without taps, fill or decap. At the first placement we count them at six lanes, take the cost of one lane from synthesis, and set ``LANES`` to the value in range that comes nearest 50,000. The count and the choice are recorded in runs/.
+
+Tree shapes
+-----------
+
+The merge tree for six lanes is ``((L0 L1) (L2 L3)) (L4 L5)``. Not every AND/OR tree fits it. For example ``(a OR b OR c) AND (d OR e OR f)`` needs three lanes under each side of the root. The generated table (doc/tree_shapes.rst, from model/trees.py) lists the shapes that fit exactly and shows that the conservative mapping of the others never skips a matching row.
