@@ -1,0 +1,20 @@
+// Page SRAM of one lane, first row, row count and null count per page
+module pip_sram_page (
+    input  wire        clk,
+    input  wire        ce,
+    input  wire        we,
+    input  wire [7:0]  addr,
+    input  wire [63:0] wdata,
+    output wire [63:0] rdata
+);
+
+    fakeram_256x64 u_macro (
+        .clk     (clk),
+        .ce_in   (ce),
+        .we_in   (we),
+        .addr_in (addr),
+        .wd_in   (wdata),
+        .rd_out  (rdata)
+    );
+
+endmodule
