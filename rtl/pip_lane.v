@@ -262,23 +262,23 @@ module pip_lane #(
         end
     end
 
-    // Constant words keep their value over a core reset. The gates open on
-    // rst like every other gate, so each word holds itself unless written.
+    // Constant words
     genvar w;
     generate
         for (w = 0; w < 16; w = w + 1) begin : word
             wire word_clk;
             wire word_write = bus_write & (bus_offset == 6'h10 + w);
 
+            // No rst in this enable, the words have no reset and keep their values over a core reset
             pip_clock_gate u_gate (
                 .clk         (lane_clk),
-                .enable      (rst | word_write),
+                .enable      (word_write),
                 .test_enable (scan_en),
                 .gated_clk   (word_clk)
             );
 
             always @(posedge word_clk)
-                constant_word[w] <= word_write ? bus_wdata : constant_word[w];
+                constant_word[w] <= bus_wdata;
         end
     endgenerate
 

@@ -99,8 +99,18 @@ module pip_merge_node (
     wire load_a = ~head_a_valid | take_a;
     wire load_b = ~head_b_valid | take_b;
 
-    assign pop_a = a_valid & load_a;
-    assign pop_b = b_valid & load_b;
+    // A head that stays takes in the next token of its queue when both pass
+    // and touch. Otherwise the pieces cut at the other side's boundaries pile
+    // up behind the heads, because a queue drained every cycle never holds the
+    // two entries its own tail merge needs. The compare runs on the queue head
+    // in parallel with the head compares and only adds a term to the pop.
+    wire a_continues = a_valid & a_pass & ~a_end[32] & head_a_valid & head_a_pass & ~a_marker
+                     & (a_start == head_a_end[31:0]);
+    wire b_continues = b_valid & b_pass & ~b_end[32] & head_b_valid & head_b_pass & ~b_marker
+                     & (b_start == head_b_end[31:0]);
+
+    assign pop_a = a_valid & (load_a | a_continues);
+    assign pop_b = b_valid & (load_b | b_continues);
 
     // Output token. Every passing head starts at or after the node's position,
     // which is the queue's last end when a merge is possible, so we find
@@ -156,21 +166,44 @@ module pip_merge_node (
     end
 
     always @(posedge clk) begin
-        if (load_a) begin
+        if (load_a)
             head_a_start <= a_start;
-            head_a_end <= a_end;
-            head_a_pass <= a_pass;
-        end else if (advance_a) begin
+        else if (advance_a)
             head_a_start <= head_b_end[31:0];
-        end
 
-        if (load_b) begin
+        if (load_b)
             head_b_start <= b_start;
-            head_b_end <= b_end;
-            head_b_pass <= b_pass;
-        end else if (advance_b) begin
+        else if (advance_b)
             head_b_start <= head_a_end[31:0];
-        end
+    end
+
+    // The ends and pass bits load through leaf gates, which keeps the late
+    // queue-head compare off a 34-flop enable fanout
+    wire a_end_clk;
+    wire b_end_clk;
+
+    pip_clock_gate u_a_end_gate (
+        .clk         (clk),
+        .enable      (rst | load_a | a_continues),
+        .test_enable (scan_en),
+        .gated_clk   (a_end_clk)
+    );
+
+    pip_clock_gate u_b_end_gate (
+        .clk         (clk),
+        .enable      (rst | load_b | b_continues),
+        .test_enable (scan_en),
+        .gated_clk   (b_end_clk)
+    );
+
+    always @(posedge a_end_clk) begin
+        head_a_end <= a_end;
+        head_a_pass <= a_pass;
+    end
+
+    always @(posedge b_end_clk) begin
+        head_b_end <= b_end;
+        head_b_pass <= b_pass;
     end
 
     // Output queue

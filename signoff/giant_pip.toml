@@ -38,3 +38,21 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis"
+
+# register port request into clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.req_held"]
+reason = "the registered request is a level held until its acknowledge, synchronized by two flops in clk"
+
+# acknowledge back into reg_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.ack_level"]
+reason = "the acknowledge is a level held until the request falls, synchronized by two flops in reg_clk"
+
+# request fields and read data
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.we_held", "u_reg_port.addr_held", "u_reg_port.wdata_held", "u_config.rdata_hold"]
+reason = "held by the host or the core while the synchronized request or acknowledge is high, and loaded only behind that synchronizer"
