@@ -8,6 +8,7 @@ rtl/pip_lane.v
 rtl/pip_merge_node.v
 rtl/pip_skip_writer.v
 rtl/pip_reg_port.v
+rtl/pip_counter.v
 rtl/pip_config.v
 rtl/pip_loader.v
 rtl/giant_pip.v

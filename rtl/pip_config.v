@@ -43,9 +43,9 @@ module pip_config #(
     reg [9:0] access_addr;
     reg [31:0] access_wdata;
     reg [2:0] lane_step;
-    reg [31:0] groups;
-    reg [31:0] dropped;
-    reg [31:0] ranges;
+    wire [31:0] groups;
+    wire [31:0] dropped;
+    wire [31:0] ranges;
     reg [31:0] register_word;
     reg [31:0] lane_word;
     integer l;
@@ -139,26 +139,26 @@ module pip_config #(
     end
 
     // Counters
-    always @(posedge clk) begin
-        if (rst | write_performed & (access_addr == 10'h005))
-            groups <= 32'b0;
-        else
-            groups <= groups + {31'b0, group_done};
-    end
+    pip_counter u_groups (
+        .clk       (clk),
+        .clear     (rst | write_performed & (access_addr == 10'h005)),
+        .increment (group_done),
+        .value     (groups)
+    );
 
-    always @(posedge clk) begin
-        if (rst | write_performed & (access_addr == 10'h006))
-            dropped <= 32'b0;
-        else
-            dropped <= dropped + {31'b0, beat_dropped};
-    end
+    pip_counter u_dropped (
+        .clk       (clk),
+        .clear     (rst | write_performed & (access_addr == 10'h006)),
+        .increment (beat_dropped),
+        .value     (dropped)
+    );
 
-    always @(posedge clk) begin
-        if (rst | write_performed & (access_addr == 10'h007))
-            ranges <= 32'b0;
-        else
-            ranges <= ranges + {31'b0, range_accepted};
-    end
+    pip_counter u_ranges (
+        .clk       (clk),
+        .clear     (rst | write_performed & (access_addr == 10'h007)),
+        .increment (range_accepted),
+        .value     (ranges)
+    );
 
     // Read data
     always @(*) begin
