@@ -33,7 +33,7 @@ A node holds one head token from each input. It forms one output token covering 
 
 For example, with L0 passing ``[20,30)``, ``[40,50)``, ``[60,70)``, ``[80,90)`` and L1 failing rows 0 to 80 and passing from 80 to 1000, an intersect node receives L0's eight tokens and L1's tokens ``[0,20)`` out, ``[20,80)`` out and ``[80,1000)`` in. It sends out tokens for rows up to 80 and then ``[80,90)`` in, whatever the queues' fill, because the node only ever looks at the two heads.
 
-Every queue merges an incoming token into its tail entry when that entry is not the one being read (two or more entries held). An out token is replaced by whatever follows it, and an in token absorbs a following in token that starts where it ends. So a stalled stream collapses into a few long tokens instead of filling its queue, and when nothing stalls every page still reaches the next node at once. With every page passing, the six lanes' tokens collapse as fast as the root falls behind, and a row group takes about 256 cycles plus the pipeline.
+Every queue merges an incoming token into its tail entry when that entry is not the one being read (two or more entries held). An out token is replaced by whatever follows it, and an in token absorbs a following in token that starts where it ends. So a stalled stream collapses into a few long tokens instead of filling its queue, and when nothing stalls every page still reaches the next node at once. A queue that is read every cycle never holds two entries, so the node's head registers also absorb the next token of their queue when both pass and the next starts where the head ends. A passing run then moves up the tree as one token, which keeps ranges on lanes with different page boundaries within the latency budget. With every page passing, the six lanes' tokens collapse as fast as the root falls behind, and a row group takes about 256 cycles plus the pipeline.
 
 The skip writer keeps one open range. An in token that starts where the open range ends extends it, and any other token closes it. The ranges on ``skip_tdata`` are therefore sorted, disjoint and maximal, and the same row sets always give the same skip list, whatever the back-pressure. The end token closes the open range and adds the end beat.
 
@@ -85,7 +85,7 @@ The enables follow a known access schedule. ``ce_in`` is high only in a cycle th
 Register port and clock crossing
 --------------------------------
 
-Every ``reg_`` input is captured by ``reg_clk`` port registers, which is what the 5 ns budget times, and ``reg_ack`` and ``reg_rdata`` come from ``reg_clk`` flops. Only the registered request crosses into ``clk``, through a two-flop synchronizer. The registered fields are held by the host until the acknowledge returns, and the core samples them once, in the first cycle it sees the request. They have been stable for at least two ``clk`` cycles by then, and their paths are bounded by a maximum delay of one ``clk`` period. The acknowledge is a level that crosses back through a two-flop synchronizer, and the read data is held in ``clk`` registers while the acknowledge is high and loaded into ``reg_rdata`` on the edge where the synchronized acknowledge rises. Every register lives in ``clk``.
+Every ``reg_`` input is captured by ``reg_clk`` port registers, which is what the 5 ns budget times, and ``reg_ack`` and ``reg_rdata`` come from ``reg_clk`` flops. Only the registered request crosses into ``clk``, through a two-flop synchronizer. The registered fields are held by the host until the acknowledge returns, and the core samples them once, in the first cycle it sees the request. They have been stable for at least two ``clk`` cycles by then, and their paths are bounded by a maximum delay of one ``clk`` period. The acknowledge is a level that crosses back through a two-flop synchronizer, and the read data is held in ``clk`` registers while the acknowledge is high and loaded into ``reg_rdata`` on the edge where the synchronized acknowledge rises. Every register lives in ``clk``. The ``reg_clk`` side forwards a request only until its acknowledge arrives, and forwards a new one only once the core's acknowledge is low again. The host's own handshake then runs against ``reg_ack``, which the ``reg_clk`` side holds until ``reg_req`` falls and the core is idle. A core reset can therefore make the core repeat an access whose acknowledge it lost, which is harmless, but never makes it acknowledge an access that the host has already finished.
 
 A configuration write sets ``HOLD`` as soon as the core sees it and then waits for the row groups to drain. Setting ``HOLD`` first is what lets the write complete under a stream that offers row groups back to back. A core reset sets ``HOLD`` too, so a stream that starts before the host has configured the block waits for ``COMMIT`` instead of being pruned against an empty configuration.
 
@@ -165,7 +165,7 @@ unit                                     flops   cells (estimate)
 =======================================  ======  ====================
 lane (x6)                                1,550   4,100
 merge node (x5)                          400     1,000
-skip writer                              600     1,200
+skip writer                              470     2,100
 loader                                   220     600
 configuration, register port, control    550     2,400
 total                                    about 12,800   about 33,000

@@ -1,0 +1,70 @@
+# Physical flow targets, included by the top Makefile
+
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_CONFIG  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))config.mk)
+FLOW_THREADS ?= 8
+FLOW_VARIANT ?= base
+FLOW_RESULTS  = $(CURDIR)/build/flow/results/asap7/giant_pip/$(FLOW_VARIANT)
+PLACED_ODB    = $(FLOW_RESULTS)/3_place.odb
+
+# The platform's config.mk overwrites DONT_USE_CELLS, so it goes on the command line.
+# Synthesis must not map to DFFHQx4 (no scan twin) nor to scan flops; after the swap
+# to scan flops the resizer may size SDFH cells.
+DONT_USE_SYNTH  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+DONT_USE_LAYOUT = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+
+ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_CONFIG) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_THREADS)
+
+# Stages are kept or redone by the content of their inputs (flow/stage_inputs.sh),
+# since a new checkout gives every file a new date.
+STAGE_INPUTS = flow/stage_inputs.sh
+
+.PHONY: synth floorplan place check-floorplan check-floorplan-test place-report place-image
+
+synth:
+	$(STAGE_INPUTS) check $(FLOW_RESULTS) synth
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)" synth
+	$(STAGE_INPUTS) record $(FLOW_RESULTS) synth
+
+floorplan: synth
+	$(STAGE_INPUTS) check $(FLOW_RESULTS) floorplan
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" floorplan
+	$(STAGE_INPUTS) record $(FLOW_RESULTS) floorplan
+
+place: floorplan
+	$(STAGE_INPUTS) check $(FLOW_RESULTS) place
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" place
+	$(STAGE_INPUTS) record $(FLOW_RESULTS) place
+
+# Own checks of the floorplan and the placed design
+CHECK_FLOORPLAN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl
+
+check-floorplan:
+	CHECK_ODB=$(FLOW_RESULTS)/2_floorplan.odb RUN_LOG_NAME_STEM=check_floorplan $(CHECK_FLOORPLAN)
+	CHECK_ODB=$(FLOW_RESULTS)/3_place.odb RUN_LOG_NAME_STEM=check_place $(CHECK_FLOORPLAN)
+
+# The check must refuse a placed design with one macro turned by 90 degrees
+check-floorplan-test:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/rotated_macro.tcl RUN_LOG_NAME_STEM=rotated_macro \
+	  CHECK_ODB=$(FLOW_RESULTS)/3_place.odb BAD_ODB=$(FLOW_RESULTS)/rotated_macro.odb
+	if CHECK_ODB=$(FLOW_RESULTS)/rotated_macro.odb RUN_LOG_NAME_STEM=check_rotated $(CHECK_FLOORPLAN); then \
+	  echo "check_floorplan passed a rotated macro"; exit 1; \
+	else \
+	  echo "check_floorplan refused the rotated macro, as it should"; \
+	fi
+
+# Cells, area and the worst paths of the placed design
+place-report:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=place_report
+
+# Picture of the placed design for runs/
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+IMAGE_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+	$(wildcard $(PLATFORM_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
+	$(PLATFORM_LEF)/fakeram_256x128.lef $(PLATFORM_LEF)/fakeram_256x64.lef
+
+place-image:
+	$(ORFS) 3_place.odb.def
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/layout_image.py \
+	  -rd def_file=$(FLOW_RESULTS)/3_place.odb.def -rd lefs="$(IMAGE_LEFS)" -rd out=runs/place.png

@@ -1,0 +1,89 @@
+giant-pip layout runs
+=====================
+
+giant_pip is a flat ASAP7 block with six lanes of two SRAMs each
+(``fakeram_256x128`` for the page keys, ``fakeram_256x64`` for the page
+information). The layout flow is OpenROAD-flow-scripts, configured in
+``flow/config.mk`` and driven by ``flow/flow.mk``. Every run builds under
+``build/flow``, with its databases after each stage in
+``build/flow/results/asap7/giant_pip/<variant>``.
+
+Running the flow
+----------------
+
+=============================  ==================================================
+Target                         What it does
+=============================  ==================================================
+``make synth``                 Yosys synthesis at the slow corner
+``make floorplan``             die, pins, SRAM columns, taps, M7 bands, grid
+``make place``                 global placement, scan stitching, repair, legalizing
+``make check-floorplan``       own check of the floorplan and the placed database
+``make check-floorplan-test``  the check must refuse a rotated SRAM
+``make place-report``          cells, area, slack at both corners, worst paths
+``make place-image``           ``runs/place.png`` from the placed database
+=============================  ==================================================
+
+Each target calls ORFS's own make with eight threads, so a stage reruns
+when its inputs change. A changed hook removes its stage's database first
+and the run restarts there.
+
+Runs
+----
+
+Slack is taken after detailed placement with placement parasitics, at the
+slow corner for setup and the fast corner for hold, with ideal clocks, 5%
+derates on cells and nets and 10% on the SRAMs. Overflow is the global
+placer's final density overflow and the share of tiles over capacity in
+its routing estimate. No run is routed yet, so there is no DRC count.
+
+===  =========  ========  ========  =========  ============  ===  ===============
+Run  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow      DRC  Cell area (um2)
+===  =========  ========  ========  =========  ============  ===  ===============
+1    placement  -107.4    -382.9    -9.3       0.10 / 0.87%  n/a  9,255 + 12,640
+2    placement  -12.6     -41.6     -9.3       0.10 / 0.89%  n/a  9,245 + 12,640
+3    placement  +7.3      0.0       -8.7       0.10 / 0.88%  n/a  9,108 + 12,640
+4    placement  -55.4     -271.3    -9.4       0.10 / 0.85%  n/a  8,637 + 12,640
+5    placement  +3.4      0.0       -9.4       0.10 / 0.56%  n/a  8,543 + 12,640
+===  =========  ========  ========  =========  ============  ===  ===============
+
+The cell area is standard cells without taps, then the SRAMs. Runs 1 to 3
+share one netlist and a core of 249.9 x 166.6 um (41,633 um2); run 4 has the
+current RTL and a core of 246.2 x 164.2 um (40,423 um2), as has run 5.
+Every core is 52.0% full at the floorplan and 52.2% to 52.6% after
+placement. Runs 3 and 5 are the variant ``lvt``, with LVT cells allowed in
+repair, which is now the flow's default.
+
+Cell counts
+-----------
+
+=====================================  ========
+Figure                                 Count
+=====================================  ========
+Cells after first synthesis            55,576
+of which flip-flops                    12,913
+of which clock gates (ICGx1)           269
+of which synthesis buffers             3,759
+Placed standard cells, run 1           57,196
+Placed standard cells, run 2           57,087
+Cells after synthesis, run 4           49,051
+Placed standard cells, run 4           51,012
+Placed standard cells, run 5           50,125
+=====================================  ========
+
+The placed counts leave out taps, fill and decap. Every clock gate that the
+RTL instantiates survives synthesis (269, then 279 in run 4), and every
+flip-flop is a scan flop after the floorplan.
+
+Records
+-------
+
+``run1_first_placement.rst`` records the first placement, which an input
+port path missed by 107 ps. ``run2_handshake_pins.rst`` records the move of
+the handshake pins to the middle of their edges, which closed it.
+``run3_lvt_swap.rst`` records what LVT cells add, and
+``run4_rtl_update.rst`` the current RTL, which the 32-bit counter
+``u_config.groups`` misses by 55 ps. ``run5_lvt_current_rtl.rst`` records
+the move to RVT with LVT, which closes it.
+
+``place.png`` shows run 4: SRAM obstructions in grey, cell outlines in
+blue, the M7 bands hatched in orange.
