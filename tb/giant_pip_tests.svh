@@ -38,6 +38,22 @@
     return cfg;
   endfunction
 
+  // Periods of 100 rows, each cut into count pages that end at row 90 and
+  // leave a gap to the next period. Touching pages follow on without a gap,
+  // and the others leave gaps between them a shift of rows later.
+  function automatic page_list_t period_pages(int lane, int periods, int count, bit touching, int shift = 0);
+    page_list_t pages;
+    int width = 90 / count;
+    for (int period = 0; period < periods; period++) begin
+      for (int i = 0; i < count; i++) begin
+        int start = touching || i == 0 ? width * i : width * i + 3 + shift;
+        int stop = i == count - 1 ? 90 : (touching ? width * (i + 1) : width * (i + 1) - 2 + shift);
+        pages.push_back(stimulus::flag_page(lane, pages.size(), 32'(100 * period + start), stop - start, 1));
+      end
+    end
+    return pages;
+  endfunction
+
   task automatic run_group(page_list_t beats, int flags = 0);
     queue_group(beats, flags);
     wait_idle();
@@ -222,6 +238,36 @@
     lanes[1].delete();
     latency_case("union on node 1, sides swapped", flag_config(8'b1100, tree_of(OP_AND, OP_OR, OP_OR, OP_RIGHT, OP_LEFT)), lanes);
 
+    // Every page passes, so no lane may stall and every range meets its
+    // bound. Node 3 passes pages with gaps between them and node 2 runs of
+    // touching pages cut at other rows.
+    lanes = empty;
+    for (int lane = 0; lane < 4; lane++)
+      lanes[lane] = period_pages(lane, 51, 5, 0);
+    lanes[4] = period_pages(4, 51, 5, 1);
+    lanes[5] = period_pages(5, 51, 5, 1);
+    cfg = flag_config(enable_mask(), tree_of(OP_OR, OP_OR, OP_OR, OP_OR, OP_OR));
+    latency_case("gapped pages on node 3, touching pages on node 2", cfg, lanes);
+    lanes[4] = period_pages(4, 51, 5, 0, 1);
+    latency_case("gapped pages on L4, touching pages on L5", cfg, lanes);
+    lanes[4] = period_pages(4, 85, 3, 1);
+    lanes[5] = period_pages(5, 85, 3, 0);
+    for (int lane = 0; lane < 4; lane++)
+      lanes[lane].delete();
+    latency_case("touching pages on L4, gapped pages on L5",
+                 flag_config(8'b11_0000, tree_of(OP_AND, OP_AND, OP_OR, OP_AND, OP_RIGHT)), lanes);
+
+    // A lane whose pages all fail beside a lane cut at other rows
+    lanes = empty;
+    passing.delete();
+    for (int i = 0; i < 256; i++)
+      if (i % 3 != 0)
+        passing.push_back(i);
+    lanes[4] = stimulus::lane_run(4, 256, 40, 0, '{});
+    lanes[5] = stimulus::lane_run(5, 256, 40, 17, passing);
+    latency_case("failing L4 beside L5 cut elsewhere",
+                 flag_config(8'b11_0000, tree_of(OP_AND, OP_AND, OP_OR, OP_AND, OP_RIGHT)), lanes);
+
     // Six lanes of 256 passing pages
     configure(workload_config(enable_mask(), tree_of(OP_OR, OP_AND, OP_OR, OP_AND, OP_OR)));
     run_group(stimulus::segment_group(enable_mask(), 8, 32), FLAG_TIMED);
@@ -328,6 +374,19 @@
     reg_write(ADDR_DROPPED, 7);
     check_counters();
     note("prune on every constant word checked");
+
+    // DROPPED carried past its low 16 bits by back-to-back dropped beats
+    for (int group = 0; group < 129; group++) begin
+      page_list_t dropped;
+      for (int i = 0; i < 256; i++) begin
+        dropped.push_back(stimulus::make_page(6, i, 32'(10 * i), 10, 0, 0, 0));
+        dropped.push_back(stimulus::make_page(7, i, 32'(10 * i), 10, 0, 0, 0));
+      end
+      queue_group(dropped);
+    end
+    wait_idle();
+    check_counters();
+    note($sformatf("%0d dropped beats counted", count_dropped));
 
     // STATUS while loading and while draining
     beats = stimulus::segment_group(enable_mask(), 1, 4);
@@ -741,6 +800,19 @@
         skip_hold_low = 0;
       end
       wait_idle();
+    end
+
+    // A left root whose passed side ends while the dropped side still reads,
+    // with the root's queue full of ranges that skip_tready holds back
+    for (int ranges = 16; ranges <= 32; ranges += 8) begin
+      page_list_t lanes[8];
+      for (int i = 0; i < 2 * ranges; i++)
+        lanes[0].push_back(stimulus::flag_page(0, i, 32'(10 * i), 10, i % 2 == 0));
+      lanes[4] = stimulus::lane_run(4, 256, 10, 0, '{0});
+      configure(flag_config(8'b01_0001, tree_of(OP_LEFT, OP_OR, OP_OR, OP_LEFT, OP_LEFT)));
+      skip_pattern = PATTERN_PERCENT;
+      skip_ready_percent = 10;
+      run_group(stimulus::interleave(lanes, 0));
     end
     skip_pattern = PATTERN_PERCENT;
     skip_ready_percent = 100;
