@@ -185,7 +185,7 @@ The index stream can deliver one beat per cycle. ``idx_tready`` comes from a reg
 
 The prune starts when the beat with ``idx_tlast`` is accepted, at edge ``E0``. Page ``i`` of every enabled lane is read at edge ``E0 + 3 + i``, while no lane is stalled. A lane with ``n`` pages reads pages 0 to ``n - 1`` and no more.
 
-A range leaves no later than 16 cycles after the read that closes it, while ``skip_tready`` is high and no lane is stalled. The read that closes a range ``[start, end)`` is the latest, over the lanes that feed the root through intersect or union nodes or through the side that a left or right node passes, of the read of that lane's first page ending after ``end``. Pages with a row count of 0 do not count. Where a lane has no such page, it is the read of the lane's last page, and a lane with no pages counts as read at ``E0 + 3``. A range that only the end of the pages closes waits for the last read of every enabled lane, because every node waits for both inputs' ends. One read can close several ranges at once when the lanes cut rows at unrelated boundaries. Those ranges contend for the tree, which passes one token a cycle, so they leave one a cycle in row order, and the bound holds for the first of them. A lane stalls only when its queue is full. That needs ``skip_tready`` low, or lanes that cut rows at different boundaries, since a node sends one token a cycle for the union of its inputs' boundaries. Lanes that share page boundaries never stall while ``skip_tready`` is high, and neither does a lane whose pages touch and all pass beside one other lane under a union.
+A range leaves no later than 16 cycles after the read that closes it, while ``skip_tready`` is high and no lane is stalled. The read that closes a range ``[start, end)`` is the latest, over the lanes that feed the root through intersect or union nodes or through the side that a left or right node passes, of the read of that lane's first page ending after ``end``. Pages with a row count of 0 do not count. Where a lane has no such page, it is the read of the lane's last page, and a lane with no pages counts as read at ``E0 + 3``. A range that only the end of the pages closes waits for the last read of every enabled lane, because every node waits for both inputs' ends. One read can close several ranges at once when the lanes cut rows at unrelated boundaries. Those ranges contend for the tree, which passes one token a cycle, so they leave one a cycle in row order, and the bound holds for the first of them. A lane stalls only when its queue is full. That needs ``skip_tready`` low, or lanes that cut rows at different boundaries, since a node sends one token a cycle for the union of its inputs' boundaries. Lanes that share page boundaries never stall while ``skip_tready`` is high.
 
 A six-lane row group of 256 pages per lane, every page passing, takes under 300 cycles from the acceptance of its last index beat to the acceptance of its end beat, while ``skip_tready`` is high.
 
