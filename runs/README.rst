@@ -44,6 +44,7 @@ Run  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow      DRC  Cell area (um2
 3    placement  +7.3      0.0       -8.7       0.10 / 0.88%  n/a  9,108 + 12,640
 4    placement  -55.4     -271.3    -9.4       0.10 / 0.85%  n/a  8,637 + 12,640
 5    placement  +3.4      0.0       -9.4       0.10 / 0.56%  n/a  8,543 + 12,640
+6    placement  +1.6      0.0       -9.4       0.10 / n/a    n/a  8,493 + 12,640
 ===  =========  ========  ========  =========  ============  ===  ===============
 
 The cell area is standard cells without taps, then the SRAMs. Runs 1 to 3
@@ -68,11 +69,21 @@ Placed standard cells, run 2           57,087
 Cells after synthesis, run 4           49,051
 Placed standard cells, run 4           51,012
 Placed standard cells, run 5           50,125
+Placed standard cells, run 6           49,598
 =====================================  ========
 
 The placed counts leave out taps, fill and decap. Every clock gate that the
 RTL instantiates survives synthesis (269, then 279 in run 4), and every
 flip-flop is a scan flop after the floorplan.
+
+Choice of LANES
+---------------
+
+The first placement held 57,196 cells at six lanes, and the current RTL
+places 49,598 (run 6). One lane costs about 7,200 cells (a lane's 5,164
+synthesized cells and one merge node's 2,071, from synthesis of each unit
+alone), so five lanes would place about 42,000 and seven about 57,000. Six lanes come
+nearest 50,000, so ``LANES`` stays at 6, with twelve SRAMs.
 
 Records
 -------
@@ -83,7 +94,8 @@ the handshake pins to the middle of their edges, which closed it.
 ``run3_lvt_swap.rst`` records what LVT cells add, and
 ``run4_rtl_update.rst`` the current RTL, which the 32-bit counter
 ``u_config.groups`` misses by 55 ps. ``run5_lvt_current_rtl.rst`` records
-the move to RVT with LVT, which closes it.
+the move to RVT with LVT, which closes it, and ``run6_counter_split.rst``
+the counters split at a registered carry.
 
-``place.png`` shows run 4: SRAM obstructions in grey, cell outlines in
+``place.png`` shows run 6: SRAM obstructions in grey, cell outlines in
 blue, the M7 bands hatched in orange.
