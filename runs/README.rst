@@ -45,6 +45,7 @@ Run  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow      DRC  Cell area (um2
 4    placement  -55.4     -271.3    -9.4       0.10 / 0.85%  n/a  8,637 + 12,640
 5    placement  +3.4      0.0       -9.4       0.10 / 0.56%  n/a  8,543 + 12,640
 6    placement  +1.6      0.0       -9.4       0.10 / n/a    n/a  8,493 + 12,640
+7    placement  +1.6      0.0       -9.4       0.10 / n/a    n/a  8,493 + 12,640
 ===  =========  ========  ========  =========  ============  ===  ===============
 
 The cell area is standard cells without taps, then the SRAMs. Runs 1 to 3
@@ -95,7 +96,8 @@ the handshake pins to the middle of their edges, which closed it.
 ``run4_rtl_update.rst`` the current RTL, which the 32-bit counter
 ``u_config.groups`` misses by 55 ps. ``run5_lvt_current_rtl.rst`` records
 the move to RVT with LVT, which closes it, and ``run6_counter_split.rst``
-the counters split at a registered carry.
+the counters split at a registered carry. ``run7_supply_connect.rst`` records
+the repair buffers' supply pins, which the own check found unconnected.
 
 ``place.png`` shows run 6: SRAM obstructions in grey, cell outlines in
 blue, the M7 bands hatched in orange.

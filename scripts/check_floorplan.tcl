@@ -561,6 +561,33 @@ if {!$stitched} {
   }
 }
 
+# Supplies: every power and ground pin of every instance on a supply net of its kind
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set kind [[$iterm getMTerm] getSigType]
+    if {$kind ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $kind} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $unconnected]} {
+  fail supplies "[llength $unconnected] supply pins off their net, first [lrange $unconnected 0 4]"
+} else {
+  pass supplies "every power and ground pin is on its supply net"
+}
+
+# Legality of the placed cells
+if {$placed} {
+  if {[catch {check_placement} message]} {
+    fail legality "check_placement: $message"
+  } else {
+    pass legality "check_placement is clean"
+  }
+}
+
 if {[llength $::failures]} {
   puts "check_floorplan: [llength $::failures] group(s) failed on $odb_file"
   exit 1
