@@ -160,16 +160,16 @@ The two-column figure compares power at one row-group cadence, because the scan 
 Size and the choice of LANES
 ----------------------------
 
-=======================================  ======  ====================
-unit                                     flops   cells (estimate)
-=======================================  ======  ====================
-lane (x6)                                1,550   4,100
-merge node (x5)                          400     1,000
-skip writer                              470     2,100
-loader                                   220     600
-configuration, register port, control    550     2,400
-total                                    about 12,800   about 33,000
-=======================================  ======  ====================
+=======================================  ============  ====================
+unit                                     flops         cells (estimate)
+=======================================  ============  ====================
+lane (x6)                                1,550         4,100
+merge node (x5)                          400           1,000
+skip writer                              470           2,100
+loader                                   220           600
+configuration, register port, control    550           2,400
+total                                    about 12,800  about 33,000
+=======================================  ============  ====================
 
 Clock tree, hold buffers at the 1,272 SRAM inputs (the macros need 50 ps of hold), other hold buffers and repair should bring placement to about 43,000 to 45,000 instances at six lanes. Placed instances are counted as placed standard cells without taps, fill or decap. At the first placement we count them at six lanes, take the cost of one lane from synthesis, and set ``LANES`` to the value in range that comes nearest 50,000. The count and the choice are recorded in runs/.
 
