@@ -26,7 +26,12 @@ set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Board drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing model is written without the input drivers (handoff sets
+# ::timing_model), since write_timing_model counts the clock port's driver into
+# every arc.
+if {![info exists ::timing_model]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # On-chip variation

@@ -7,6 +7,7 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
 set ::clock_tree_built 1
+set ::timing_model 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 

@@ -79,6 +79,13 @@ proc distance {net x y} {
 # pin. The macros need 50 ps of hold on every input, and at the leaves that cost
 # about five hold buffers an input (run 9). One buffer level ahead of the flops
 # gives that margin, and the read data leaves as much earlier.
+# The macro's clock pin (25 fF) and its wire then loaded that branch net, whose
+# leaf buffers switched late and slowly (run 11: clock slew and hold misses). So
+# each SRAM gets a clock buffer of its own, fed from the net above the branch
+# net and placed by the branch net's driver, which keeps its arrival level with
+# that net.
+set sram_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+set sram_index 0
 foreach {name root_name} $::sram_clock_nets {
   set inst [$block findInst $name]
   set root [$block findNet $root_name]
@@ -103,7 +110,25 @@ foreach {name root_name} $::sram_clock_nets {
   if {[is_clock_repeater $driver]} {
     set best [[$driver findITerm A] getNet]
   }
-  $iterm connect $best
-  utl::report [format "%s clock on %s, %.1f um from the leaf buffer" $name [$best getName] \
+
+  set branch_driver [[driver_iterm $best] getInst]
+  if {[is_clock_repeater $branch_driver]} {
+    set feed [[$branch_driver findITerm A] getNet]
+  } else {
+    set feed $best
+  }
+  set buffer [odb::dbInst_create $block $sram_buffer_master "sram_clkbuf_$sram_index"]
+  set net [odb::dbNet_create $block "sram_clk_$sram_index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm disconnect
+  $iterm connect $net
+  lassign [$branch_driver getLocation] bx by
+  $buffer setLocation $bx $by
+  $buffer setPlacementStatus PLACED
+  incr sram_index
+  utl::report [format "%s clock by %s on %s, %.1f um from the leaf buffer" $name \
+    [$buffer getName] [$feed getName] \
     [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
