@@ -68,3 +68,13 @@ max = 42214.4
 what = "unread_input"
 names = ["idx_tdata[195]", "idx_tdata[196]", "idx_tdata[197]", "idx_tdata[198]", "idx_tdata[199]", "idx_tdata[208]", "idx_tdata[209]", "idx_tdata[210]", "idx_tdata[211]", "idx_tdata[212]", "idx_tdata[213]", "idx_tdata[214]", "idx_tdata[215]", "idx_tdata[216]", "idx_tdata[217]", "idx_tdata[218]", "idx_tdata[219]", "idx_tdata[220]", "idx_tdata[221]", "idx_tdata[222]", "idx_tdata[223]", "idx_tdata[224]", "idx_tdata[225]", "idx_tdata[226]", "idx_tdata[227]", "idx_tdata[228]", "idx_tdata[229]", "idx_tdata[230]", "idx_tdata[231]", "idx_tdata[232]", "idx_tdata[233]", "idx_tdata[234]", "idx_tdata[235]", "idx_tdata[236]", "idx_tdata[237]", "idx_tdata[238]", "idx_tdata[239]", "idx_tdata[240]", "idx_tdata[241]", "idx_tdata[242]", "idx_tdata[243]", "idx_tdata[244]", "idx_tdata[245]", "idx_tdata[246]", "idx_tdata[247]", "idx_tdata[248]", "idx_tdata[249]", "idx_tdata[250]", "idx_tdata[251]", "idx_tdata[252]", "idx_tdata[253]", "idx_tdata[254]", "idx_tdata[255]"]
 reason = "reserved bits of the beat's tag, sent as 0 and not read"
+
+# Node 2's output queue without its tail merge: the latency run must see a
+# range leave more than 16 cycles after its closing read
+[[fault]]
+patch = "tests/cases/node2_no_tail_merge.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/node2_intersect_no_join.patch"
+fails = "bench"

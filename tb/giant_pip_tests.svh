@@ -274,6 +274,23 @@
     if (worst_prune >= 300)
       fail($sformatf("six-lane row group of 256 pages took %0d cycles to its end beat", worst_prune));
     report_group("six lanes, 256 pages");
+
+    // Node 2 ahead of the root behind a failing page
+    // L4 and L5 cover twice L0's rows per page, so node 2 sends the pieces of
+    // [70,91) before the root reaches L5's failing page at row 63, and they wait
+    // in node 2's queue. No lane stalls, and the range meets its bound only
+    // because that queue folds the pieces into one token.
+    lanes = empty;
+    for (int row = 0; row < 160; row += row == 48 ? 43 : 3)
+      lanes[0].push_back(stimulus::flag_page(0, lanes[0].size(), 32'(row), row == 48 ? 43 : 3,
+                                             row == 48 || lanes[0].size() % 2 == 1));
+    lanes[1].push_back(stimulus::flag_page(1, 0, 0, 60000, 1));
+    for (int i = 0; i < 36; i++)
+      lanes[4].push_back(stimulus::flag_page(4, i, 32'(6 * i), 6, 1));
+    for (int i = 0; i < 31; i++)
+      lanes[5].push_back(stimulus::flag_page(5, i, 32'(7 * i), 7, i != 9 && i != 13));
+    latency_case("node 2 ahead of the root behind a failing page",
+                 flag_config(8'b11_0011, tree_of(OP_AND, OP_OR, OP_AND, OP_OR, OP_AND)), lanes);
   endtask
 
   // Run 7: every register, and a prune that depends on every constant word
