@@ -120,7 +120,7 @@ Logically the gates nest: a leaf gate only passes edges that its lane gate and t
 
 We tried two other arrangements. With every gate in cascade the tree had three gate levels, the flops sat about 880 ps below the pin at SS, and the idle gate's enable missed its setup check by 630 ps, because its clock arrived 740 ps before that of the flops that launch it (run 8). With the idle gate at the root over one level of lane and leaf gates, the flops still sat 790 ps below the pin and the idle gate's enable missed by 330 ps (run 10). A gate's enable check is short by the depth of the tree below it, and below a root gate that is most of the tree. With every gate at one level the enables close, but the trunk of the tree runs while the block is idle, which costs the idle power target (run 9).
 
-The tree is balanced across gated and free branches, and the port registers of both streams stay within 30 ps of the mean clock arrival. The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of the flops that feed them, so their clock pins are taken off before the tree is built and hung afterwards on their lane's tree, one buffer level above the leaf nearest the pin (``flow/post_cts_hang.tcl``). A stream port register more than 25 ps early at SS then gets a clock buffer of its own (``flow/port_skew.tcl``), which keeps the port registers inside the 30 ps with room for routing.
+The tree is balanced across gated and free branches, and the port registers of both streams stay within 30 ps of the mean clock arrival. The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of the flops that feed them, so their clock pins are taken off before the tree is built and hung afterwards on their lane's tree, at the level of the branch net above the leaf nearest the pin (``flow/post_cts_hang.tcl``). Each SRAM has a clock buffer of its own, placed by that branch's driver and fed from the net above it, because a macro's clock pin (25 fF) and its wire on the branch net itself slowed every leaf below it (run 11 missed the clock slew limit and hold there). A stream port register more than 25 ps early at SS then gets a clock buffer of its own (``flow/port_skew.tcl``), which keeps the port registers inside the 30 ps with room for routing.
 
 The last setup violations are fixed on the routed database (``make eco``): ``flow/eco.tcl`` swaps RVT cells on the paths short of setup to their LVT twins, which share their footprint, so no wire moves. Hold buffers need new wires, which ``flow/eco_route.tcl`` (``make eco-route``) adds while keeping every other wire. Its first run stopped in detailed routing (DRT-1231 on a scan-enable pin of a net it had not touched), so it is not part of the flow yet.
 
