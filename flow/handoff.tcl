@@ -2,6 +2,7 @@
 # name). Run through ORFS's 'run' target from the project's root, once a corner,
 # because with several corners loaded the fast model gets the slow delays.
 
+source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
