@@ -55,13 +55,23 @@ final: route
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE_LAYOUT)" finish
 	$(STAGE_INPUTS) record $(FLOW_RESULTS) final
 
-# Setup ECO on the final database (threshold-voltage swaps), then the GDS again.
+# Setup and clock ECOs on the final database (threshold-voltage swaps), then the GDS again.
 # Margins are in ps.
 ECO_SETUP_MARGIN ?= 5
+# Clock ECO: sign-off's clock slew limit is 60 ps at the typical corner, and
+# hold is judged at FF with the same parasitics that the ECO reads.
+ECO_CLOCK_SLEW ?= 55
+ECO_CLOCK_HOLD_MARGIN ?= 2
 
 eco: final
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_LIBS="$(call ORFS_VARIABLE,SLOW_LIB_FILES)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=eco_clock_typ ECO_CORNER=typ \
+	  ECO_TYP_LIBS="$(call ORFS_VARIABLE,TC_NLDM_LIB_FILES) $(call ORFS_VARIABLE,ADDITIONAL_LIBS)" \
+	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=eco_clock_hold ECO_CORNER=slow_fast \
+	  ECO_SLOW_LIBS="$(call ORFS_VARIABLE,SLOW_LIB_FILES)" ECO_FAST_LIBS="$(call ORFS_VARIABLE,FAST_LIB_FILES)" \
+	  ECO_HOLD_MARGIN=$(ECO_CLOCK_HOLD_MARGIN)
 	$(ORFS) do-gds
 
 # Hold buffers and scan_out buffers with their nets routed again. Its first run
