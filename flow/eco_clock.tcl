@@ -1,14 +1,14 @@
 # Clock ECO on the final database: clock drivers of slow leaves and of hold
-# misses to LVT
+# misses to LVT, short hold paths to RVT
 # Like the setup ECO this keeps every wire, since an LVT cell has its RVT twin's
 # footprint and pins. ECO_CORNER picks the pass. "typ" reads the typical
 # Liberty (ECO_TYP_LIBS) and swaps the driver of every leaf whose register clock
 # pins switch slower than ECO_CLOCK_SLEW ps, the corner at which sign-off holds
 # clock slew to 60 ps. "slow_fast" reads both corners (ECO_SLOW_LIBS,
 # ECO_FAST_LIBS) and swaps the clock driver of every register that captures a
-# path under ECO_HOLD_MARGIN ps of hold, since an earlier capture edge is the
-# only hold fix that needs no new cell. A swap that takes setup below zero, or
-# lower than it was, is taken back.
+# path under ECO_HOLD_MARGIN ps of hold (SRAMs too), since an earlier capture
+# edge needs no new cell. LVT cells on the paths still short then go back to
+# RVT. A swap that leaves setup negative and worse than before is taken back.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
@@ -41,13 +41,13 @@ set_propagated_clock [all_clocks]
 
 set db [ord::get_db]
 
-# Driver of a register's clock pin; SRAMs are left out
+# Driver of a register's or an SRAM's clock pin
 proc clock_driver {cell} {
   set inst [sta::sta_to_db_inst $cell]
-  if {[[$inst getMaster] isBlock]} {
-    return "NULL"
-  }
   set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} {
+    set clock_pin [$inst findITerm clk]
+  }
   if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
     return "NULL"
   }
@@ -57,6 +57,10 @@ proc clock_driver {cell} {
     }
   }
   return "NULL"
+}
+
+proc is_sram {cell} {
+  return [[[sta::sta_to_db_inst $cell] getMaster] isBlock]
 }
 
 proc lvt_twin {inst} {
@@ -82,7 +86,7 @@ if {$pass eq "typ"} {
   set slow_pins 0
   foreach pin [all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
-    if {$slew > $limit} {
+    if {$slew > $limit && ![is_sram [get_cells -of_objects $pin]]} {
       set driver [clock_driver [get_cells -of_objects $pin]]
       if {$driver ne "NULL"} {
         incr slow_pins
@@ -136,11 +140,40 @@ dict for {name inst} $drivers {
 puts [format "after: %d clock drivers to LVT, worst setup %.1f ps, worst hold %.1f ps" \
   $kept [setup_ps] [hold_ps]]
 
+# Hold paths still under the margin: LVT cells that the setup ECO or repair put
+# on them go back to RVT, each kept only if setup holds
+if {$pass ne "typ"} {
+  set slower 0
+  set paths [find_timing_paths -path_delay min -slack_max $margin \
+    -group_path_count 1000 -endpoint_path_count 1]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} continue
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set master [$inst getMaster]
+      if {![regexp {^(.*_ASAP7_75t_)L$} [$master getName] -> stem]} continue
+      set twin [$db findMaster ${stem}R]
+      if {$twin eq "NULL"} continue
+      set setup_now [setup_ps]
+      $inst swapMaster $twin
+      if {[setup_ps] < 0 && [setup_ps] < $setup_now} {
+        $inst swapMaster $master
+      } else {
+        incr slower
+        puts [format "%s: %s to RVT, setup %.1f ps, hold %.1f ps" [$inst getName] \
+          [$master getName] [setup_ps] [hold_ps]]
+      }
+    }
+  }
+  puts [format "hold paths: %d data cells back to RVT, worst setup %.1f ps, worst hold %.1f ps" \
+    $slower [setup_ps] [hold_ps]]
+}
+
 if {$pass eq "typ"} {
   set over 0
   foreach pin [all_registers -clock_pins] {
-    if {[get_property $pin slew_max] > $limit
-        && [clock_driver [get_cells -of_objects $pin]] ne "NULL"} {
+    if {[get_property $pin slew_max] > $limit && ![is_sram [get_cells -of_objects $pin]]} {
       incr over
     }
   }
