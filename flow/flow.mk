@@ -74,9 +74,9 @@ eco: final
 	  ECO_HOLD_MARGIN=$(ECO_CLOCK_HOLD_MARGIN)
 	$(ORFS) do-gds
 
-# Hold buffers and scan_out buffers with their nets routed again. Its first run
-# stopped in detailed routing with DRT-1231 on a pin of a net it had not touched,
-# so it is not yet part of 'make eco'.
+# Hold buffers and scan_out buffers with their nets routed again. In three runs
+# its detailed routing stopped with DRT-1231 on a pin of a net it had not
+# touched, so it is not part of 'make eco'.
 ECO_HOLD_MARGIN ?= 5
 
 eco-route: final

@@ -24,7 +24,8 @@ Target                         What it does
 ``make cts``                   clock tree, SRAM clocks, port register skew, repair
 ``make grt``                   global route alone, to judge congestion and timing
 ``make route``                 global and detailed route, filler cells
-``make final``                 timing ECO, final database, netlist, SPEF, GDS
+``make final``                 final database, netlist, SPEF, GDS
+``make eco``                   setup and clock ECOs (VT swaps), GDS again
 ``make handoff``               GDS, LEF, Liberty by corner, netlist, SPEF, SDC
 =============================  ==================================================
 
@@ -40,9 +41,9 @@ with 5% derates on cells and nets and 10% on the SRAMs. Runs 1 to 7 stop
 after detailed placement (ideal clocks, placement parasitics). Runs 8 and 9
 stop after the tree (propagated clocks, placement parasitics); run 8 was
 stopped in repair and shows its figures before repair, as does run 10, and
-run 9's overflow is that of a trial global route of its tree. Run 11 is
-routed, and its figures are sign-off's, with extracted parasitics, after
-the setup ECO; its DRC count is the router's and the deck's markers outside
+run 9's overflow is that of a trial global route of its tree. Runs 11 and
+12 are routed, and their figures are sign-off's, with extracted parasitics,
+after the ECOs; its DRC count is the router's and the deck's markers outside
 the rules that stock blocks break. Overflow is otherwise the
 global placer's final density overflow and the share of tiles over capacity
 in its routing estimate.
@@ -61,6 +62,7 @@ Run  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow      DRC  Cell area (um2
 9    tree       -13.9     -28.6     +7.0       0 / 0         n/a  9,945 + 12,640
 10   tree       -333      -77,800   n/a        n/a           n/a  n/a
 11   sign-off   +4.1      0.0       -4.5       0 / 0         0    10,022 + 12,640
+12   sign-off   +5.8      0.0       +2.1       0 / 0         0    9,693 + 12,640
 ===  =========  ========  ========  =========  ============  ===  ===============
 
 The cell area is standard cells without taps, then the SRAMs. Runs 1 to 3
@@ -121,9 +123,11 @@ clock gates, whose gate enables missed by up to 632 ps, and
 ``run9_flat_gates.rst`` the tree over one level of gates.
 ``run10_root_idle_gate.rst`` records the idle gate put back at the root,
 whose enable missed by 333 ps. ``run11_routed.rst`` records the routed
-block, the setup ECO and the first full sign-off.
+block, the setup ECO and the first full sign-off, and
+``run12_clean_rebuild.rst`` the clean rebuild with a clock buffer for each
+SRAM and the clock ECO, after which every sign-off check passed.
 
-``route.png`` shows run 11: SRAMs in grey, cells in blue, M4 wires in
+``route.png`` shows run 12: SRAMs in grey, cells in blue, M4 wires in
 green and M5 in red.
 
 ``place.png`` shows run 6: SRAM obstructions in grey, cell outlines in
