@@ -112,8 +112,13 @@ static IR drop at full load        1.66%         2.09% (VDD)
 
 After the clock ECO every check of ``signoff run`` passed. The run still
 said FAIL, only because the pending rows of the three misses that had now
-passed had to go. With those rows removed, the run was repeated (see the
-README for its verdict). The worst IR drop moved to the register clock's
+passed had to go. With those rows removed, the run was repeated at commit
+``1ca90c9`` and gave::
+
+    SIGNOFF PASS giant_pip: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+The lock is not applicable there because the clone lies outside the
+project's folder. It passes on its own in the working tree. The worst IR drop moved to the register clock's
 root buffer near (106, 46) um. It is 2.09% at full load against the limit of
 2.4%, which is 3% at 1.25 times. Power and IR rest on the SRAMs'
 typical-only view and are estimates.
