@@ -17,10 +17,14 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7
 export CTS_CLUSTER_SIZE       = 20
 export CTS_CLUSTER_DIAMETER   = 40
 
+# A leaf clock buffer further than this from the centre of its flops moves to
+# them (leaf_place.tcl), since leaf nets are routed on M2 and M3
+export LEAF_MAX_OFFSET_UM     = 10
+
 # Clock slew at SS that the builder designs for, in ps (pre_cts.tcl)
 export CTS_MAX_SLEW           = 70
 
-# Sign-off checks hold at FF with extracted wires; the placement estimate reads a
-# few ps optimistic there.
-export HOLD_SLACK_MARGIN      = 10
+# Sign-off checks hold at FF with extracted wires; the estimates read optimistic
+# there (run 14 missed by 1.4 ps on a scan path after a 10 ps margin).
+export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0

@@ -2,11 +2,17 @@
 # The port budgets count from the mean arrival of the clk registers, so a port
 # register far from it eats into its port's budget. A register more than
 # PORT_SKEW_TARGET ps early gets a clock buffer of its own in front of its clock
-# pin. Late ones are only reported; the tree builder has left none so far.
+# pin. A late one gets a buffer of its own fed from the net above its leaf
+# buffer, which trades that buffer's load of a whole leaf for one flop. A port
+# register hung straight on that net would make the global router take it for a
+# leaf net and route it on the signal layers. Leaves driven by anything but a
+# buffer stay as they are, since the net above a gate or an inverter is another
+# clock.
 
 set block [ord::get_db_block]
 set target $::env(PORT_SKEW_TARGET)
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set late_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 
 proc rise_arrival {pin} {
   set vertex [lindex [$pin vertices] 0]
@@ -65,6 +71,13 @@ if {[dict size $port_registers] == 0} {
 
 # Up to three rounds, one buffer a register a round
 set index 0
+set added 0
+proc next_free_index {block index} {
+  while {[$block findInst "port_clkbuf_$index"] ne "NULL" || [$block findNet "port_clk_$index"] ne "NULL"} {
+    incr index
+  }
+  return $index
+}
 for {set round 1} {$round <= 3} {incr round} {
   set arrivals [clk_arrivals]
   set total 0.0
@@ -73,24 +86,56 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   set mean [expr {$total / [dict size $arrivals]}]
   set early {}
-  set late 0
+  set late {}
   foreach name [dict keys $port_registers] {
     set offset [expr {[dict get $arrivals $name] - $mean}]
     if {$offset < -$target} {
       lappend early $name
     } elseif {$offset > $target} {
-      incr late
+      lappend late $name
     }
   }
   utl::report [format "port skew round %d: mean %.1f ps, %d of %d port registers early, %d late" \
-    $round $mean [llength $early] [dict size $port_registers] $late]
-  if {[llength $early] == 0} {
+    $round $mean [llength $early] [dict size $port_registers] [llength $late]]
+  set moved 0
+  foreach name $late {
+    set clock_pin [[dict get $port_registers $name] findITerm CLK]
+    set driver ""
+    foreach iterm [[$clock_pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]
+        || [string match port_clkbuf* [$driver getName]]} {
+      utl::warn FLW 951 "late port register $name has no clock buffer to move above"
+      continue
+    }
+    set inst [dict get $port_registers $name]
+    set index [next_free_index $block $index]
+    set buffer [odb::dbInst_create $block $late_master "port_clkbuf_$index"]
+    set net [odb::dbNet_create $block "port_clk_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $clock_pin disconnect
+    $clock_pin connect $net
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::report "late port register $name clocked from above [$driver getName]"
+    incr index
+    incr added
+    incr moved
+  }
+  if {[llength $early] == 0 && $moved == 0} {
     break
   }
   foreach name $early {
     set inst [dict get $port_registers $name]
     set clock_pin [$inst findITerm CLK]
     set leaf [$clock_pin getNet]
+    set index [next_free_index $block $index]
     set buffer [odb::dbInst_create $block $buffer_master "port_clkbuf_$index"]
     set net [odb::dbNet_create $block "port_clk_$index"]
     $net setSigType CLOCK
@@ -102,7 +147,8 @@ for {set round 1} {$round <= 3} {incr round} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     incr index
+    incr added
   }
   estimate_parasitics -placement
 }
-utl::report "port skew: $index clock buffers added"
+utl::report "port skew: $added clock buffers added"
