@@ -120,6 +120,8 @@ Logically the gates nest: a leaf gate only passes edges that its lane gate and t
 
 We tried two other arrangements. With every gate in cascade the tree had three gate levels, the flops sat about 880 ps below the pin at SS, and the idle gate's enable missed its setup check by 630 ps, because its clock arrived 740 ps before that of the flops that launch it (run 8). With the idle gate at the root over one level of lane and leaf gates, the flops still sat 790 ps below the pin and the idle gate's enable missed by 330 ps (run 10). A gate's enable check is short by the depth of the tree below it, and below a root gate that is most of the tree. With every gate at one level the enables close, but the trunk of the tree runs while the block is idle, which costs the idle power target (run 9).
 
+The arrangement that meets the power targets at the tree puts the idle gate at the root of the core's tree, with every other gate on its output, and registers the request into one flop placed beside the gate (run 13, variant ``rootgate3``: idle 5.4%, two-column 42.1%). The beat registers' gate is then enabled by ``idx_tready``, since an enable from ``idx_tvalid`` meets the gate a tree's depth before the port registers that its input budget counts from. That RTL and its flow hooks are kept in runs/run16_root_idle_gate.patch and are not in this release, because no routed run of it exists yet (runs/run16_root_gate_trial.rst).
+
 Clock plan
 ~~~~~~~~~~
 
@@ -134,12 +136,15 @@ stream port registers                  within 30 ps of the mean arrival at SS (i
 clock pin slew                         60 ps at TT (sign-off), built for 70 ps at SS
 buffers                                BUFx4, BUFx8 and BUFx12, RVT, clusters of 20 flops within 40 um
 SRAM clock pins                        a BUFx8 each, hung one level above the nearest leaf
+leaf buffers                           within 10 um of the centre of their flops, since leaf nets route on M2 and M3
 layers and rules                       estimated on M5; the root nets get the builder's double spacing
 =====================================  ==========================================================
 
 ``make clock-report`` prints the insertion delay and skew at SS and FF, one corner a session, and fails on a port register outside the 30 ps. Run 14 kept every row except the port registers (six up to 43 ps late) and the clock pin slew (87 ps at 23 pins), which stand in signoff/pending.
 
-The tree is balanced across gated and free branches, and the port registers of both streams stay within 30 ps of the mean clock arrival. The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of the flops that feed them, so their clock pins are taken off before the tree is built and hung afterwards on their lane's tree, at the level of the branch net above the leaf nearest the pin (``flow/post_cts_hang.tcl``). Each SRAM has a clock buffer of its own, placed by that branch's driver and fed from the net above it, because a macro's clock pin (25 fF) and its wire on the branch net itself slowed every leaf below it (run 11 missed the clock slew limit and hold there). A stream port register more than 25 ps early at SS then gets a clock buffer of its own (``flow/port_skew.tcl``), which keeps the port registers inside the 30 ps with room for routing.
+The tree is balanced across gated and free branches, and the port registers of both streams stay within 30 ps of the mean clock arrival. The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of the flops that feed them, so their clock pins are taken off before the tree is built and hung afterwards on their lane's tree, at the level of the branch net above the leaf nearest the pin (``flow/post_cts_hang.tcl``). Each SRAM has a clock buffer of its own, placed by that branch's driver and fed from the net above it, because a macro's clock pin (25 fF) and its wire on the branch net itself slowed every leaf below it (run 11 missed the clock slew limit and hold there). A stream port register more than 25 ps early at SS then gets a clock buffer of its own (``flow/port_skew.tcl``), and one more than 25 ps late gets a buffer of its own fed from the net above its leaf, which keeps the port registers inside the 30 ps with room for routing.
+
+The global router keeps only the non-leaf clock nets on M4 to M7, so a leaf net runs on M2 and M3 like a signal. The tree builder left some leaf buffers tens of microns from their flops (lane 4's constant word leaves, about 50 um), and those leaves broke the clock slew limit in run 14. After the tree, a leaf buffer more than 10 um from the centre of its flops moves there (``flow/leaf_place.tcl``), so the longer wire lies on the net above it, on the clock layers.
 
 The last setup violations are fixed on the routed database (``make eco``): ``flow/eco.tcl`` swaps RVT cells on the paths short of setup to their LVT twins, which share their footprint, so no wire moves. Then ``flow/eco_clock.tcl`` swaps the clock driver of any leaf that switches slower than 55 ps at TT, and of any register or SRAM that captures a path within 2 ps of hold, to LVT. An earlier capture edge fixes hold without a new cell. LVT cells left on paths that are still short then go back to RVT, and any swap that costs setup is taken back. Hold buffers would need new wires. A routing ECO that added them while keeping every other wire stopped in detailed routing in three tries (DRT-1231 on a scan-enable pin of a net it had not touched, runs 11 and 12), so it was taken out of the flow, and hold is met by the tree and by these swaps.
 
