@@ -130,8 +130,8 @@ item                                   plan
 =====================================  ==========================================================
 gate levels                            one, every gate on ``clk`` (the root idle gate is a trial, run 13)
 ungated flops                          configuration block, register port, synchronizers, ``wake``, ``idx_tready``
-insertion delay to registers at SS     under 600 ps, mean about 530 ps (run 14)
-skew over registers                    about 100 ps at SS, set by the gates' own trees
+insertion delay to registers at SS     under 600 ps, mean about 490 ps (run 17)
+skew over registers                    about 130 ps at SS (run 17), set by the gates' own trees
 stream port registers                  within 30 ps of the mean arrival at SS (interface budget)
 clock pin slew                         60 ps at TT (sign-off), built for 70 ps at SS
 buffers                                BUFx4, BUFx8 and BUFx12, RVT, clusters of 20 flops within 40 um
@@ -140,7 +140,7 @@ leaf buffers                           within 10 um of the centre of their flops
 layers and rules                       estimated on M5; the root nets get the builder's double spacing
 =====================================  ==========================================================
 
-``make clock-report`` prints the insertion delay and skew at SS and FF, one corner a session, and fails on a port register outside the 30 ps. Run 14 kept every row except the port registers (six up to 43 ps late) and the clock pin slew (87 ps at 23 pins), which stand in signoff/pending.
+``make clock-report`` prints the insertion delay and skew at SS and FF, one corner a session, and fails on a port register outside the 30 ps. Run 17 kept every row except the port registers, which spread from -53 to +52 ps of the mean at SS after routing (within 23 ps at FF), and the clock pin slew (64 ps at 2 pins, down from 87 ps at 23 in run 14). Both stand in signoff/pending.
 
 The tree is balanced across gated and free branches, and the port registers of both streams stay within 30 ps of the mean clock arrival. The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of the flops that feed them, so their clock pins are taken off before the tree is built and hung afterwards on their lane's tree, at the level of the branch net above the leaf nearest the pin (``flow/post_cts_hang.tcl``). Each SRAM has a clock buffer of its own, placed by that branch's driver and fed from the net above it, because a macro's clock pin (25 fF) and its wire on the branch net itself slowed every leaf below it (run 11 missed the clock slew limit and hold there). A stream port register more than 25 ps early at SS then gets a clock buffer of its own (``flow/port_skew.tcl``), and one more than 25 ps late gets a buffer of its own fed from the net above its leaf, which keeps the port registers inside the 30 ps with room for routing.
 
