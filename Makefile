@@ -44,7 +44,7 @@ early: place
 # From a clean checkout to GDS and the hand-off views, then the sign-off command
 # and every own check. Each check runs whatever the others gave, and the target
 # fails if any of them failed.
-OWN_CHECKS = scan-shift netlist-checks power-ratios clock-report power-sources-check latency-probe prune-probe
+OWN_CHECKS = scan-shift netlist-checks power-ratios clock-report power-sources-check first-beat latency-probe prune-probe
 
 signoff: handoff
 	status=0; \

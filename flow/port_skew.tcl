@@ -2,17 +2,17 @@
 # The port budgets count from the mean arrival of the clk registers, so a port
 # register far from it eats into its port's budget. A register more than
 # PORT_SKEW_TARGET ps early gets a clock buffer of its own in front of its clock
-# pin. A late one gets a buffer of its own fed from the net above its leaf
-# buffer, which trades that buffer's load of a whole leaf for one flop. A port
-# register hung straight on that net would make the global router take it for a
-# leaf net and route it on the signal layers. Leaves driven by anything but a
-# buffer stay as they are, since the net above a gate or an inverter is another
-# clock.
+# pin. A late one has its leaf buffer fed from the net one level higher, which
+# takes the delay of the buffer above it off the whole leaf; the net above
+# loses one load and the net two levels up gains one. Leaves whose upper
+# drivers are not plain buffers stay as they are, since the net above a gate
+# or an inverter is another clock. Hanging each late register on its own
+# buffer instead loaded one writer branch with 150 buffers (142 ps of slew).
+# A raised leaf whose port registers come out early goes back.
 
 set block [ord::get_db_block]
 set target $::env(PORT_SKEW_TARGET)
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set late_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 
 proc rise_arrival {pin} {
   set vertex [lindex [$pin vertices] 0]
@@ -69,16 +69,27 @@ if {[dict size $port_registers] == 0} {
   utl::error FLW 950 "no stream port registers found"
 }
 
-# Up to three rounds, one buffer a register a round
+# Up to three rounds of changes
 set index 0
 set added 0
+set raised [dict create]
 proc next_free_index {block index} {
   while {[$block findInst "port_clkbuf_$index"] ne "NULL" || [$block findNet "port_clk_$index"] ne "NULL"} {
     incr index
   }
   return $index
 }
-for {set round 1} {$round <= 3} {incr round} {
+proc leaf_driver {inst} {
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# A fourth round only measures, and takes back moves that overshot.
+for {set round 1} {$round <= 4} {incr round} {
   set arrivals [clk_arrivals]
   set total 0.0
   dict for {name arrival} $arrivals {
@@ -87,8 +98,30 @@ for {set round 1} {$round <= 3} {incr round} {
   set mean [expr {$total / [dict size $arrivals]}]
   set early {}
   set late {}
+  set reverted 0
+  set outside_early 0
+  set outside_late 0
   foreach name [dict keys $port_registers] {
     set offset [expr {[dict get $arrivals $name] - $mean}]
+    if {$offset < -$target} {
+      incr outside_early
+    } elseif {$offset > $target} {
+      incr outside_late
+    }
+    set leaf_driver [leaf_driver [dict get $port_registers $name]]
+    if {$leaf_driver ne "" && [dict exists $raised [$leaf_driver getName]]} {
+      set parent [dict get $raised [$leaf_driver getName]]
+      if {$parent ne {} && $offset < -$target} {
+        set input [$leaf_driver findITerm A]
+        $input disconnect
+        $input connect $parent
+        dict set raised [$leaf_driver getName] {}
+        incr reverted
+        utl::report [format "leaf %s back below %s, %s %.1f ps early" [$leaf_driver getName] \
+          [$parent getName] $name [expr {-$offset}]]
+      }
+      continue
+    }
     if {$offset < -$target} {
       lappend early $name
     } elseif {$offset > $target} {
@@ -96,39 +129,38 @@ for {set round 1} {$round <= 3} {incr round} {
     }
   }
   utl::report [format "port skew round %d: mean %.1f ps, %d of %d port registers early, %d late" \
-    $round $mean [llength $early] [dict size $port_registers] [llength $late]]
+    $round $mean $outside_early [dict size $port_registers] $outside_late]
+  if {$round == 4} {
+    if {$reverted > 0} {
+      estimate_parasitics -placement
+    }
+    break
+  }
   set moved 0
   foreach name $late {
-    set clock_pin [[dict get $port_registers $name] findITerm CLK]
-    set driver ""
-    foreach iterm [[$clock_pin getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+    set leaf_driver [leaf_driver [dict get $port_registers $name]]
+    if {$leaf_driver ne "" && [dict exists $raised [$leaf_driver getName]]} continue
+    set upper ""
+    if {$leaf_driver ne "" && [string match BUF* [[$leaf_driver getMaster] getName]]} {
+      set parent [[$leaf_driver findITerm A] getNet]
+      foreach iterm [$parent getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set upper [$iterm getInst]
+        }
       }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]
-        || [string match port_clkbuf* [$driver getName]]} {
-      utl::warn FLW 951 "late port register $name has no clock buffer to move above"
+    if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} {
+      utl::warn FLW 951 "late port register $name has no buffer two levels up"
       continue
     }
-    set inst [dict get $port_registers $name]
-    set index [next_free_index $block $index]
-    set buffer [odb::dbInst_create $block $late_master "port_clkbuf_$index"]
-    set net [odb::dbNet_create $block "port_clk_$index"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    $clock_pin disconnect
-    $clock_pin connect $net
-    lassign [$inst getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    utl::report "late port register $name clocked from above [$driver getName]"
-    incr index
-    incr added
+    set input [$leaf_driver findITerm A]
+    $input disconnect
+    $input connect [[$upper findITerm A] getNet]
+    dict set raised [$leaf_driver getName] $parent
+    utl::report "leaf [$leaf_driver getName] of late port register $name fed from above [$upper getName]"
     incr moved
   }
-  if {[llength $early] == 0 && $moved == 0} {
+  if {[llength $early] == 0 && $moved == 0 && $reverted == 0} {
     break
   }
   foreach name $early {

@@ -19,6 +19,38 @@ foreach inst [$block getInsts] {
 }
 utl::report "SRAM clock pins held out of the tree: [dict size $::sram_clock_nets]"
 
+# Idle gate enable flop beside the gate
+# The enable of the gate at the root is checked a tree's depth before the flops
+# that launch it, so it comes from one flop, and that flop sits beside the gate.
+set idle_gate [$block findInst u_idle_gate.u_icg]
+if {$idle_gate eq "NULL"} {
+  utl::error FLW 946 "no idle gate u_idle_gate.u_icg"
+}
+set net [[$idle_gate findITerm ENA] getNet]
+set enable_flop ""
+for {set depth 0} {$depth < 20 && $enable_flop eq ""} {incr depth} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    utl::error FLW 947 "idle gate enable net [$net getName] has no driver"
+  }
+  set master [[$driver getMaster] getName]
+  if {[[$driver getMaster] isSequential]} {
+    set enable_flop $driver
+  } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+    set net [[$driver findITerm A] getNet]
+  } else {
+    utl::error FLW 948 "idle gate enable comes from $master [$driver getName], not a flop"
+  }
+}
+if {$enable_flop eq ""} {
+  utl::error FLW 949 "no flop found behind the idle gate's enable"
+}
+
 # Clock slew
 # Sign-off allows 60 ps at every clock pin at TT. The builder sizes its wires for
 # CTS_MAX_SLEW at SS, its own corner, which leaves room at TT without a later ECO.
@@ -62,4 +94,7 @@ if {$gates == 0} {
   utl::error FLW 940 "no clock gate found"
 }
 utl::report "Clock gates placed at the centre of their sinks: $gates"
+lassign [$idle_gate getLocation] gate_x gate_y
+$enable_flop setLocation [expr {$gate_x + [[$idle_gate getMaster] getWidth]}] $gate_y
+utl::report "[$enable_flop getName] placed beside the idle gate"
 detailed_placement

@@ -155,9 +155,23 @@ module giant_pip #(
     assign reg_rst = scan_mode ? ~reg_rst_n : ~reg_rst_n_synced;
 
     // Idle gate
-    // Gates below the core take core_enable into their own enables and run off
-    // clk, so no gate drives another.
-    assign core_enable = rst | wake | idx_tready | loading | pruning | draining | config_busy;
+    // The idle gate sits at the root of the core's tree and every other gate
+    // runs off its output, so the trunk stops while the block is idle. Its
+    // enable check falls a tree's depth before the flops of the request, so the
+    // request is registered into one free flop that the layout places beside the
+    // gate (flow/pre_cts.tcl). So the gate follows its request one cycle late.
+    // Every request that needs an edge is up a cycle ahead of it: a beat is
+    // accepted only once wake has raised idx_tready, and a register access is
+    // pending before its first lane step. The gate stays open one cycle after
+    // the request falls.
+    wire core_request = rst | wake | idx_tready | loading | pruning | draining | config_busy;
+    reg core_enable_early;
+
+    always @(posedge clk) begin
+        core_enable_early <= core_request;
+    end
+
+    assign core_enable = core_enable_early;
 
     pip_clock_gate u_idle_gate (
         .clk         (clk),
@@ -253,7 +267,7 @@ module giant_pip #(
             pip_lane #(
                 .LANE (l)
             ) u_lane (
-                .clk_free    (clk),
+                .clk_core    (clk_core),
                 .core_enable (core_enable),
                 .rst         (rst),
                 .scan_en     (scan_en),
@@ -293,7 +307,6 @@ module giant_pip #(
 
             pip_merge_node u_node (
                 .clk        (clk_core),
-                .clk_free   (clk),
                 .clk_enable (core_enable),
                 .rst        (rst),
                 .scan_en (scan_en),

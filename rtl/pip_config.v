@@ -200,6 +200,9 @@ module pip_config #(
     assign cfg_we = access_we;
     assign cfg_offset = offset;
     assign cfg_wdata = access_wdata;
-    assign config_busy = busy;
+    // An access asks for the core clock from the cycle it is pending, one cycle
+    // ahead of its first lane step, because the idle gate follows its request
+    // a cycle late.
+    assign config_busy = pending | busy;
 
 endmodule

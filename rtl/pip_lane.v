@@ -12,7 +12,7 @@
 module pip_lane #(
     parameter LANE = 0
 ) (
-    input  wire         clk_free,
+    input  wire         clk_core,
     input  wire         core_enable,
     input  wire         rst,
     input  wire         scan_en,
@@ -85,14 +85,14 @@ module pip_lane #(
     assign active = write_valid | reading | end_pending | read_slot | stage_valid
                   | token_valid | tok_valid;
 
-    // Every gate of the lane runs off the free clock and folds the enables of
-    // the idle and lane gates into its own. Cascaded gates put three gate
-    // levels into the tree, and the root gates' enables could not settle
-    // before their early clock edge.
+    // Every gate of the lane runs off the idle gate's output and folds the lane
+    // gate's enable into its own. A lane gate driving the leaf gates would put a
+    // third gate level into the tree, and its enable could not settle before its
+    // early clock edge.
     assign lane_enable = core_enable & (rst | wr_hit | group_start | prune_go | cfg_select | active);
 
     pip_clock_gate u_lane_gate (
-        .clk         (clk_free),
+        .clk         (clk_core),
         .enable      (lane_enable),
         .test_enable (scan_en),
         .gated_clk   (lane_clk)
@@ -100,7 +100,7 @@ module pip_lane #(
 
     // Write register
     pip_clock_gate u_write_gate (
-        .clk         (clk_free),
+        .clk         (clk_core),
         .enable      (lane_enable & (rst | wr_hit)),
         .test_enable (scan_en),
         .gated_clk   (write_clk)
@@ -200,7 +200,7 @@ module pip_lane #(
 
     pip_term_eval u_term_eval (
         .clk          (lane_clk),
-        .clk_free     (clk_free),
+        .clk_core     (clk_core),
         .clk_enable   (lane_enable),
         .rst          (rst),
         .scan_en      (scan_en),
@@ -225,7 +225,7 @@ module pip_lane #(
         .INDEX_BITS (3)
     ) u_fifo (
         .clk        (lane_clk),
-        .clk_free   (clk_free),
+        .clk_core   (clk_core),
         .clk_enable (lane_enable),
         .rst        (rst),
         .scan_en    (scan_en),
@@ -283,7 +283,7 @@ module pip_lane #(
 
             // No rst in this enable, the words have no reset and keep their values over a core reset
             pip_clock_gate u_gate (
-                .clk         (clk_free),
+                .clk         (clk_core),
                 .enable      (lane_enable & word_write),
                 .test_enable (scan_en),
                 .gated_clk   (word_clk)

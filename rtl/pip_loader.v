@@ -107,9 +107,15 @@ module pip_loader #(
     end
 
     // Stage-1 beat
+    // The beat registers take idx_tdata in every cycle that idx_tready is high,
+    // so their gate's enable is a flop output; data taken without idx_tvalid is
+    // never used, since a lane takes wr_page, wr_key and wr_info only on the
+    // edge after an accepted beat (wr_hit). An enable from idx_tvalid would be
+    // checked at the gate, a tree's depth before the port registers that its
+    // input budget counts from.
     pip_clock_gate u_beat_gate (
-        .clk         (clk_free),
-        .enable      (core_enable & (rst | accept)),
+        .clk         (clk_core),
+        .enable      (core_enable & (rst | idx_tready)),
         .test_enable (scan_en),
         .gated_clk   (beat_clk)
     );

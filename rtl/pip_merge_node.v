@@ -9,7 +9,6 @@
 // and drop the other side's tokens, and send END once both sides reach it.
 module pip_merge_node (
     input  wire        clk,
-    input  wire        clk_free,
     input  wire        clk_enable,
     input  wire        rst,
     input  wire        scan_en,
@@ -185,14 +184,14 @@ module pip_merge_node (
     wire b_end_clk;
 
     pip_clock_gate u_a_end_gate (
-        .clk         (clk_free),
+        .clk         (clk),
         .enable      (clk_enable & (rst | load_a | a_continues)),
         .test_enable (scan_en),
         .gated_clk   (a_end_clk)
     );
 
     pip_clock_gate u_b_end_gate (
-        .clk         (clk_free),
+        .clk         (clk),
         .enable      (clk_enable & (rst | load_b | b_continues)),
         .test_enable (scan_en),
         .gated_clk   (b_end_clk)
@@ -214,7 +213,7 @@ module pip_merge_node (
         .INDEX_BITS (2)
     ) u_out_fifo (
         .clk        (clk),
-        .clk_free   (clk_free),
+        .clk_core   (clk),
         .clk_enable (clk_enable),
         .rst        (rst),
         .scan_en    (scan_en),

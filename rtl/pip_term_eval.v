@@ -8,7 +8,7 @@
 // END slot.
 module pip_term_eval (
     input  wire         clk,
-    input  wire         clk_free,
+    input  wire         clk_core,
     input  wire         clk_enable,
     input  wire         rst,
     input  wire         scan_en,
@@ -92,14 +92,14 @@ module pip_term_eval (
     wire max_low_clk;
 
     pip_clock_gate u_min_low_gate (
-        .clk         (clk_free),
+        .clk         (clk_core),
         .enable      (clk_enable & (rst | (page_valid & |(compare_term & min_high_equal)))),
         .test_enable (scan_en),
         .gated_clk   (min_low_clk)
     );
 
     pip_clock_gate u_max_low_gate (
-        .clk         (clk_free),
+        .clk         (clk_core),
         .enable      (clk_enable & (rst | (page_valid & |(compare_term & max_high_equal)))),
         .test_enable (scan_en),
         .gated_clk   (max_low_clk)

@@ -13,7 +13,7 @@ module pip_token_fifo #(
     parameter INDEX_BITS = 3
 ) (
     input  wire        clk,
-    input  wire        clk_free,
+    input  wire        clk_core,
     input  wire        clk_enable,
     input  wire        rst,
     input  wire        scan_en,
@@ -49,7 +49,7 @@ module pip_token_fifo #(
     wire       tail_clk;
 
     pip_clock_gate u_tail_gate (
-        .clk         (clk_free),
+        .clk         (clk_core),
         .enable      (clk_enable & (rst | push)),
         .test_enable (scan_en),
         .gated_clk   (tail_clk)
@@ -89,14 +89,14 @@ module pip_token_fifo #(
             wire start_clk;
 
             pip_clock_gate u_end_gate (
-                .clk         (clk_free),
+                .clk         (clk_core),
                 .enable      (clk_enable & (rst | (push & write_hit) | (merge & tail_hit))),
                 .test_enable (scan_en),
                 .gated_clk   (end_clk)
             );
 
             pip_clock_gate u_start_gate (
-                .clk         (clk_free),
+                .clk         (clk_core),
                 .enable      (clk_enable & (rst | (push & write_hit) | (merge & tail_hit & ~tail_pass))),
                 .test_enable (scan_en),
                 .gated_clk   (start_clk)

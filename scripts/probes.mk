@@ -73,3 +73,32 @@ prune-probe-test: $(PROBE_SIM)
 	grep -q '^prune_probe: PASS' $(PROBE_DIR)/prune_workload.log
 	$(call probe_cut,prune,prune_workload)
 	@echo "prune probe passed the workload layout and refused a run cut short, as it should"
+
+# One-beat row group against a configuration write, over the clk/reg_clk phase
+FIRST_BEAT_DIR  = $(PROBE_DIR)/first_beat
+FIRST_BEAT_RTL  = $(filter-out rtl/giant_pip.v,$(PROBE_RTL))
+FIRST_BEAT_SIM  = iverilog -g2012 -Itb scripts/icg_model.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v \
+	tb/first_beat_tb.v $(FIRST_BEAT_RTL)
+
+.PHONY: first-beat first-beat-test
+
+first-beat:
+	mkdir -p $(FIRST_BEAT_DIR)
+	$(FIRST_BEAT_SIM) rtl/giant_pip.v -o $(FIRST_BEAT_DIR)/first_beat.vvp
+	timeout $(PROBE_TIMEOUT) vvp -n $(FIRST_BEAT_DIR)/first_beat.vvp > $(FIRST_BEAT_DIR)/first_beat.log
+	tail -n 2 $(FIRST_BEAT_DIR)/first_beat.log
+	grep -qx 'FIRST BEAT PASS' $(FIRST_BEAT_DIR)/first_beat.log
+
+# The sweep must refuse an idle gate that follows only the loader's state
+first-beat-test:
+	mkdir -p $(FIRST_BEAT_DIR)
+	sed -f tests/cases/idle_enable_late.sed rtl/giant_pip.v > $(FIRST_BEAT_DIR)/giant_pip_late.v
+	! cmp -s rtl/giant_pip.v $(FIRST_BEAT_DIR)/giant_pip_late.v
+	$(FIRST_BEAT_SIM) $(FIRST_BEAT_DIR)/giant_pip_late.v -o $(FIRST_BEAT_DIR)/late.vvp
+	timeout $(PROBE_TIMEOUT) vvp -n $(FIRST_BEAT_DIR)/late.vvp > $(FIRST_BEAT_DIR)/late.log
+	tail -n 1 $(FIRST_BEAT_DIR)/late.log
+	if grep -qx 'FIRST BEAT PASS' $(FIRST_BEAT_DIR)/late.log; then \
+	  echo "first_beat_tb passed an idle gate that loses an edge"; exit 1; \
+	fi
+	grep -q '^FAILURES [1-9]' $(FIRST_BEAT_DIR)/late.log
+	@echo "first_beat_tb refused the late idle gate, as it should"
