@@ -19,7 +19,10 @@ report_wns
 report_worst_slack -min
 
 # Timing repair
+source $::env(GIANT_PIP_FLOW_DIR)/clock_cells.tcl
+clock_cells_dont_touch 1
 repair_timing_helper
+clock_cells_dont_touch 0
 detailed_placement
 check_placement -verbose
 global_connect
