@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements by reviewers who had no part in it, and later by a second reading of cases. They worked concrete cases through the plan by hand and ran nothing. The change of the clock gating to a root idle gate (rows G1 and G2) had a reading of its own from the requirements and the changed plan, which worked cases cycle by cycle and simulated the case of G1. Its final form, with the beat registers' gate enabled by ``idx_tready``, had a second such reading (rows G3 to G5), which simulated its cases in a directed testbench of its own with the data bus driven as X, zero and random values between beats. That change is a trial kept in runs/run16_root_idle_gate.patch and is not in the RTL of this commit. Every finding below was checked against the plan, and the plan was changed where it failed. Bench runs are named by their ``+test`` argument (tb/giant_pip_tb.sv), flow runs by their record in runs/.
+The plan was read against the requirements by reviewers who had no part in it, and later by a second reading of cases. They worked concrete cases through the plan by hand and ran nothing. The change of the clock gating to a root idle gate (rows G1 and G2) had a reading of its own from the requirements and the changed plan, which worked cases cycle by cycle and simulated the case of G1. Its final form, with the beat registers' gate enabled by ``idx_tready``, had a second such reading (rows G3 to G5), which simulated its cases in a directed testbench of its own with the data bus driven as X, zero and random values between beats. Every finding below was checked against the plan, and the plan was changed where it failed. Bench runs are named by their ``+test`` argument (tb/giant_pip_tb.sv), flow runs by their record in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -116,24 +116,24 @@ The plan was read against the requirements by reviewers who had no part in it, a
      - With the idle gate at the root and its enable ``rst | wake | idx_tready | config_busy`` plus the loader's state registered once, a one-beat row group accepted in the cycle where a configuration write starts waiting finds every term low in the next cycle. The edge after acceptance is lost, ``beat_dropped`` stays high for two free-clock cycles, ``DROPPED`` reads 2 for one dropped beat, and an enabled lane's first read slips to ``E0 + 4``.
      - serious
      - The whole request (``rst``, ``wake``, ``idx_tready``, ``loading``, ``pruning``, ``draining`` and ``config_busy``) is registered in the enable flop, so the acceptance itself keeps the gate open for the next edge, and ``config_busy`` includes a pending access.
-     - ``make first-beat`` (in the trial patch): the one-beat row group swept over the ``clk``/``reg_clk`` phase of a tree write, for a disabled lane (``DROPPED`` is 1) and an enabled lane (first read at ``E0 + 3``); ``make first-beat-test`` shows it refusing the reviewed enable.
+     - ``make first-beat``: the one-beat row group swept over the ``clk``/``reg_clk`` phase of a tree write, for a disabled lane (``DROPPED`` is 1) and an enabled lane (first read at ``E0 + 3``); ``make first-beat-test`` shows it refusing the reviewed enable.
    * - G2
      - The idle gate's enable is checked at the root, while the free flops that launch it sit a tree's depth (about 630 ps at SS) later. Any OR of those flops misses its setup check at SS, by an estimated 35 to 140 ps, and the root-gate trial without an enable flop missed by 113 ps after repair.
      - serious
      - The request is registered into one flop placed beside the gate, so the enable check is that flop and an inverter, and the gate follows its request one cycle late. Clocking that flop from the gate's own clock net only moved the miss onto its input.
-     - Clock tree trials in runs/run13_clock_structure.rst (variants rootgate2 and rootgate3). Rootgate3 still missed by 58 ps at global route on the beat gate's enable from ``idx_tvalid``, so the patch enables that gate by ``idx_tready``; runs/run16_root_gate_trial.rst times both.
+     - Clock tree trials in runs/run13_clock_structure.rst (variants rootgate2 and rootgate3). Rootgate3 still missed by 58 ps at global route on the beat gate's enable from ``idx_tvalid``, so that gate is now enabled by ``idx_tready`` (plan, Clocks, gating and modes); runs/run16_root_gate_trial.rst and run 18 time both.
    * - G3
      - The comment above the idle gate in the top RTL said the layout clocks ``core_enable_early`` at the gate's own clock pin. Read that way, its input is timed against the root's early edge and misses as in run 10.
      - minor
-     - The layout places the flop beside the gate and leaves it on the free branch of the tree, at the registers' depth (``flow/pre_cts.tcl``), so its input has a full cycle. The patch corrects the comment.
-     - The gating check at ``u_idle_gate.u_icg/ENA`` and the setup at ``core_enable_early`` in the root gate's trial runs.
+     - The layout places the flop beside the gate and leaves it on the free branch of the tree, at the registers' depth (``flow/pre_cts.tcl``), so its input has a full cycle. The comment is corrected.
+     - The gating check at ``u_idle_gate.u_icg/ENA`` and the setup at ``core_enable_early`` in the root gate's trial runs and in run 18.
    * - G4
      - Every gate below the idle gate still ANDs ``core_enable`` into its enable. Since those gates run off ``clk_core``, the term is redundant, and the flop beside the root gate drives about 280 enables across the block as well as the root gate.
      - minor
      - Drop the term from the leaf enables. Not done: the flow buffers that net, and no trial has shown a miss at the root gate's check from it.
      - The gating check at ``u_idle_gate.u_icg/ENA`` in the root gate's trial runs.
    * - G5
-     - A core reset taken while the core is idle clears the registers behind the gates on the fourth ``clk`` edge after ``rst_n`` falls, not the third that the interface and the plan give. No port shows it, and the 8-cycle minimum covers it.
+     - A core reset taken while the core is idle clears the registers behind the gates on the fourth ``clk`` edge after ``rst_n`` falls, not the third that the interface and the plan gave. No port shows it, and the 8-cycle minimum covers it.
      - minor
-     - With the root gate the interface (Resets) and the plan must say so.
+     - The interface (Resets) and the plan now say so.
      - A directed case of the second reading (``rst_n`` falling while idle). No bench run checks a gated register on those edges.

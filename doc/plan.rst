@@ -96,7 +96,7 @@ Resets
 
 Each reset pin passes through a two-flop synchronizer in its own domain, and ``scan_mode`` selects the pin directly so that the tester controls the reset. Every clock gate's enable includes its domain's reset, so a synchronous reset reaches the flops behind a closed gate.
 
-The core reset takes effect at the latest on the third ``clk`` edge after ``rst_n`` falls: up to two edges through the synchronizer and one edge at which the gated flops see it. Every pipeline is cleared in that one edge, because every control register has a synchronous reset. We ask for 8 cycles, which leaves room for a pin that falls just after an edge and for the gates to open.
+The core reset takes effect at the latest on the third ``clk`` edge after ``rst_n`` falls: up to two edges through the synchronizer and one edge at which the flops see it. Every pipeline is cleared in that one edge, because every control register has a synchronous reset. If the core was idle, the reset first opens the idle gate, which follows its request one cycle late, so the registers behind it clear on the fourth edge. The ports don't show the difference, because ``idx_tready`` and ``skip_tvalid`` come from free flops or are already low while idle. We ask for 8 cycles, which leaves room for a pin that falls just after an edge and for the gates to open.
 
 The register-port reset must also cancel an access that waits in the core. It takes effect on the ``reg_clk`` side within three ``reg_clk`` edges and clears the registered request. The request's fall reaches the core within three ``clk`` cycles (under 3 ns), and the core drops its acknowledge in the next cycle, well inside one more ``reg_clk`` cycle. The acknowledge synchronizer is held in reset meanwhile, so by the fifth ``reg_clk`` edge the core is idle and no stale acknowledge can reach the host. We ask for 8 ``reg_clk`` cycles.
 
@@ -114,13 +114,15 @@ shift  1            1          10 ns   10 ns
 
 Capture is not a signed-off mode.
 
-One idle gate near the root stops the whole core when no row group is loading, pruning or draining and no register access is in flight. The register block, the reset synchronizers and the wake-up flop on ``idx_tvalid`` stay on a free branch. An always-clocked flop samples ``idx_tvalid`` and opens the idle gate, and ``idx_tready`` rises a cycle later, so a beat is never offered to a stopped loader and the gate's enable is always a flop output. Each lane has one lane gate, enabled while the lane is written, prunes, holds tokens or is accessed. Register groups with their own enable (constants, the precomputation low halves, queue entries) sit behind leaf gates. Every gate is a ``pip_clock_gate`` mapped to the ASAP7 ICG, with ``scan_en`` on its test enable. Only the configuration block, the register port and the synchronizers are ungated, so well over 88% of the flops sit behind a gate.
+One idle gate at the root of the core's tree stops the whole core when no row group is loading, pruning or draining and no register access is in flight. The register block, the reset synchronizers, the wake-up flop on ``idx_tvalid``, ``idx_tready`` and the idle gate's enable flop stay on a free branch. An always-clocked flop samples ``idx_tvalid`` and opens the idle gate, and ``idx_tready`` rises a cycle later, so a beat is never offered to a stopped loader. Each lane has one lane gate, enabled while the lane is written, prunes, holds tokens or is accessed. Register groups with their own enable (constants, the precomputation low halves, queue entries, the loader's beat registers) sit behind leaf gates. Every gate is a ``pip_clock_gate`` mapped to the ASAP7 ICG, with ``scan_en`` on its test enable. Only the configuration block, the register port and the synchronizers are ungated, so well over 88% of the flops sit behind a gate.
 
-Logically the gates nest: a leaf gate only passes edges that its lane gate and the idle gate pass. Physically no gate drives another. Every gate takes ``clk`` itself and ANDs the enables of the gates above it into its own (a constant word's gate is enabled by ``core_enable``, its lane's terms and the word's write strobe together), which gives the same edges in every cycle.
+The gates form two levels. The idle gate takes ``clk``, and every other gate takes the idle gate's output ``clk_core``. Below the idle gate no gate drives another: a leaf gate ANDs its lane gate's enable into its own (a constant word's gate is enabled by its lane's terms and the word's write strobe together), which gives the same edges in every cycle. So in an idle cycle only the free branch and the wire to the idle gate switch.
 
-We tried two other arrangements. With every gate in cascade the tree had three gate levels, the flops sat about 880 ps below the pin at SS, and the idle gate's enable missed its setup check by 630 ps, because its clock arrived 740 ps before that of the flops that launch it (run 8). With the idle gate at the root over one level of lane and leaf gates, the flops still sat 790 ps below the pin and the idle gate's enable missed by 330 ps (run 10). A gate's enable check is short by the depth of the tree below it, and below a root gate that is most of the tree. With every gate at one level the enables close, but the trunk of the tree runs while the block is idle, which costs the idle power target (run 9).
+A gate's enable is checked at the gate's own clock pin, which lies the depth of the tree below it earlier than the flops that launch the enable. At the root that depth is most of the tree (about 620 ps at SS), which leaves about 200 ps of the period for the enable path. So the idle gate's enable comes from one flop, ``core_enable_early``, placed beside the gate (``flow/pre_cts.tcl``), and the request is registered into it: an OR of ``rst``, ``wake``, ``idx_tready``, the loader's ``loading``, ``pruning`` and ``draining`` and the configuration block's ``config_busy``. The gate therefore follows its request one cycle late, and every request that needs an edge rises a cycle ahead of that edge. A beat is accepted only once ``wake`` has raised ``idx_tready`` a cycle after ``idx_tvalid``, ``loading`` hands over to ``pruning`` and ``draining`` in the same cycle, and a register access asks for the clock from the cycle it is pending, one cycle before its first lane step. The gate stays open one cycle after the request falls, which costs nothing else. ``make first-beat`` offers a one-beat row group against a configuration write in each phase of ``reg_clk`` and fails if an edge is lost.
 
-The arrangement that meets the power targets at the tree puts the idle gate at the root of the core's tree, with every other gate on its output, and registers the request into one flop placed beside the gate (run 13, variant ``rootgate3``: idle 5.4%, two-column 42.1%). The beat registers' gate is then enabled by ``idx_tready``, since an enable from ``idx_tvalid`` meets the gate a tree's depth before the port registers that its input budget counts from. That RTL and its flow hooks are kept in runs/run16_root_idle_gate.patch and are not in this release, because no routed run of it exists yet (runs/run16_root_gate_trial.rst).
+The same depth rules out an enable taken straight from an input port. The loader's beat registers take ``idx_tdata`` on every edge while ``idx_tready`` is high, so their gate's enable is a flop output. Data taken in a cycle without ``idx_tvalid`` is never used, because a lane copies the beat registers only on the edge after an accepted beat (``wr_hit``). With ``idx_tvalid`` in that enable, the 360 ps input budget, counted from the port registers' mean arrival, met the gate a tree's depth earlier and missed by 58 ps at global route (run 13, variant ``rootgate3``).
+
+We tried three other arrangements. With every gate in cascade the tree had three gate levels, the flops sat about 880 ps below the pin at SS, and the idle gate's enable missed its setup check by 630 ps, because its clock arrived 740 ps before that of the flops that launch it (run 8). Run 10 put the idle gate at the root with an enable built from state across the block, which missed by 330 ps. With every gate at one level on ``clk`` (release 1.1, run 17) the enables close, but the trunk to all 279 gates runs while the block is idle, and the tree builder delays the shallow branches with buffers above the gates to balance the deep ones: free clock buffers and delay buffers drew 1.56 of idle's 1.99 mW, and idle came to 18.3% of full load. Cloning every gate down to 32 flops (run 13, variant ``clone``) gave each gate the same short tree, but the trunk then reached 484 gates, and idle power rose by a third.
 
 Clock plan
 ~~~~~~~~~~
@@ -128,8 +130,8 @@ Clock plan
 =====================================  ==========================================================
 item                                   plan
 =====================================  ==========================================================
-gate levels                            one, every gate on ``clk`` (the root idle gate is a trial, run 13)
-ungated flops                          configuration block, register port, synchronizers, ``wake``, ``idx_tready``
+gate levels                            two, the idle gate on ``clk`` at the root and every other gate on ``clk_core``
+ungated flops                          configuration block, register port, synchronizers, ``wake``, ``idx_tready``, ``core_enable_early``
 insertion delay to registers at SS     under 600 ps, mean about 490 ps (run 17)
 skew over registers                    about 130 ps at SS (run 17), set by the gates' own trees
 stream port registers                  within 30 ps of the mean arrival at SS (interface budget)
@@ -142,7 +144,7 @@ layers and rules                       estimated on M5; the root nets get the bu
 
 ``make clock-report`` prints the insertion delay and skew at SS and FF, one corner a session, and fails on a port register outside the 30 ps. Run 17 kept every row except the port registers, which spread from -53 to +52 ps of the mean at SS after routing (within 23 ps at FF), and the clock pin slew (64 ps at 2 pins, down from 87 ps at 23 in run 14). Both stand in signoff/pending.
 
-The tree is balanced across gated and free branches, and the port registers of both streams stay within 30 ps of the mean clock arrival. The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of the flops that feed them, so their clock pins are taken off before the tree is built and hung afterwards on their lane's tree, at the level of the branch net above the leaf nearest the pin (``flow/post_cts_hang.tcl``). Each SRAM has a clock buffer of its own, placed by that branch's driver and fed from the net above it, because a macro's clock pin (25 fF) and its wire on the branch net itself slowed every leaf below it (run 11 missed the clock slew limit and hold there). A stream port register more than 25 ps early at SS then gets a clock buffer of its own (``flow/port_skew.tcl``), and one more than 25 ps late gets a buffer of its own fed from the net above its leaf, which keeps the port registers inside the 30 ps with room for routing.
+The tree is balanced across gated and free branches, and the port registers of both streams stay within 30 ps of the mean clock arrival. The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of the flops that feed them, so their clock pins are taken off before the tree is built and hung afterwards on their lane's tree, at the level of the branch net above the leaf nearest the pin (``flow/post_cts_hang.tcl``). Each SRAM has a clock buffer of its own, placed by that branch's driver and fed from the net above it, because a macro's clock pin (25 fF) and its wire on the branch net itself slowed every leaf below it (run 11 missed the clock slew limit and hold there). A stream port register more than 25 ps early at SS then gets a clock buffer of its own (``flow/port_skew.tcl``). For one more than 25 ps late, its leaf buffer is fed from the net one level higher, which takes one buffer's delay off the whole leaf, and a raised leaf whose port registers then come out early goes back. A buffer of its own for each late register instead loaded one writer branch with 175 buffers (142 ps of slew, run 16). The step judges the placement estimate, and the registers have spread after routing at SS (run 17).
 
 The global router keeps only the non-leaf clock nets on M4 to M7, so a leaf net runs on M2 and M3 like a signal. The tree builder left some leaf buffers tens of microns from their flops (lane 4's constant word leaves, about 50 um), and those leaves broke the clock slew limit in run 14. After the tree, a leaf buffer more than 10 um from the centre of its flops moves there (``flow/leaf_place.tcl``), so the longer wire lies on the net above it, on the clock layers.
 
