@@ -8,7 +8,9 @@
 # drivers are not plain buffers stay as they are, since the net above a gate
 # or an inverter is another clock. Hanging each late register on its own
 # buffer instead loaded one writer branch with 150 buffers (142 ps of slew).
-# A raised leaf whose port registers come out early goes back.
+# A raised leaf whose port registers come out early goes back, and the
+# registers that were late on it then get a buffer of their own fed from the
+# leaf's own input net (run 16 left them up to 40 ps late after going back).
 
 set block [ord::get_db_block]
 set target $::env(PORT_SKEW_TARGET)
@@ -73,6 +75,9 @@ if {[dict size $port_registers] == 0} {
 set index 0
 set added 0
 set raised [dict create]
+set late_on_leaf [dict create]
+set own_late [dict create]
+set late_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 proc next_free_index {block index} {
   while {[$block findInst "port_clkbuf_$index"] ne "NULL" || [$block findNet "port_clk_$index"] ne "NULL"} {
     incr index
@@ -88,8 +93,23 @@ proc leaf_driver {inst} {
   return ""
 }
 
-# A fourth round only measures, and takes back moves that overshot.
-for {set round 1} {$round <= 4} {incr round} {
+proc own_buffer {block index master inst net} {
+  set clock_pin [$inst findITerm CLK]
+  set buffer [odb::dbInst_create $block $master "port_clkbuf_$index"]
+  set output [odb::dbNet_create $block "port_clk_$index"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $clock_pin disconnect
+  $clock_pin connect $output
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# The fifth round only measures.
+set last_round 5
+for {set round 1} {$round <= $last_round} {incr round} {
   set arrivals [clk_arrivals]
   set total 0.0
   dict for {name arrival} $arrivals {
@@ -108,6 +128,7 @@ for {set round 1} {$round <= 4} {incr round} {
     } elseif {$offset > $target} {
       incr outside_late
     }
+    if {$round == $last_round || [dict exists $own_late $name]} continue
     set leaf_driver [leaf_driver [dict get $port_registers $name]]
     if {$leaf_driver ne "" && [dict exists $raised [$leaf_driver getName]]} {
       set parent [dict get $raised [$leaf_driver getName]]
@@ -119,6 +140,14 @@ for {set round 1} {$round <= 4} {incr round} {
         incr reverted
         utl::report [format "leaf %s back below %s, %s %.1f ps early" [$leaf_driver getName] \
           [$parent getName] $name [expr {-$offset}]]
+        foreach late_name [dict get $late_on_leaf [$leaf_driver getName]] {
+          set index [next_free_index $block $index]
+          own_buffer $block $index $late_master [dict get $port_registers $late_name] $parent
+          dict set own_late $late_name 1
+          utl::report "late port register $late_name fed from [$parent getName] by port_clkbuf_$index"
+          incr index
+          incr added
+        }
       }
       continue
     }
@@ -130,16 +159,29 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   utl::report [format "port skew round %d: mean %.1f ps, %d of %d port registers early, %d late" \
     $round $mean $outside_early [dict size $port_registers] $outside_late]
-  if {$round == 4} {
-    if {$reverted > 0} {
-      estimate_parasitics -placement
-    }
+  if {$round == $last_round} {
     break
   }
   set moved 0
   foreach name $late {
     set leaf_driver [leaf_driver [dict get $port_registers $name]]
-    if {$leaf_driver ne "" && [dict exists $raised [$leaf_driver getName]]} continue
+    if {$leaf_driver ne "" && [dict exists $raised [$leaf_driver getName]]} {
+      set leaf_name [$leaf_driver getName]
+      if {[dict get $raised $leaf_name] ne {}} {
+        if {$name ni [dict get $late_on_leaf $leaf_name]} {
+          dict lappend late_on_leaf $leaf_name $name
+        }
+      } else {
+        set index [next_free_index $block $index]
+        own_buffer $block $index $late_master [dict get $port_registers $name] [[$leaf_driver findITerm A] getNet]
+        dict set own_late $name 1
+        utl::report "late port register $name fed from above its leaf $leaf_name by port_clkbuf_$index"
+        incr index
+        incr added
+        incr moved
+      }
+      continue
+    }
     set upper ""
     if {$leaf_driver ne "" && [string match BUF* [[$leaf_driver getMaster] getName]]} {
       set parent [[$leaf_driver findITerm A] getNet]
@@ -157,11 +199,13 @@ for {set round 1} {$round <= 4} {incr round} {
     $input disconnect
     $input connect [[$upper findITerm A] getNet]
     dict set raised [$leaf_driver getName] $parent
+    dict lappend late_on_leaf [$leaf_driver getName] $name
     utl::report "leaf [$leaf_driver getName] of late port register $name fed from above [$upper getName]"
     incr moved
   }
   if {[llength $early] == 0 && $moved == 0 && $reverted == 0} {
-    break
+    set round [expr {$last_round - 1}]
+    continue
   }
   foreach name $early {
     set inst [dict get $port_registers $name]
