@@ -79,6 +79,155 @@ proc hold_ps {} {
   return [expr {[sta::worst_slack_cmd min] * 1e12}]
 }
 
+# Stream port registers late at SS
+# The port budgets count from the mean clk arrival at SS, and the routed tree
+# can leave a port register later than the tree's port step saw it. In each of
+# three rounds, the clock driver one level higher than in the round before, on
+# the path of every port register more than 20 ps late, goes to LVT. A round's
+# swaps on the path of a port register that comes out more than 20 ps early are
+# taken back, and so is a round that costs setup. The 20 ps keep room under the
+# plan's 30 ps and sign-off's 44.4 ps.
+proc upper_driver {inst} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+    return "NULL"
+  }
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+proc slow_rise_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  set arrival ""
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ slow \S+ clk \^ \(clock prop\)} [$path tag]]} {
+      set time [expr {[$path arrival] * 1e12}]
+      if {$arrival eq "" || $time > $arrival} {
+        set arrival $time
+      }
+    }
+  }
+  $paths finish
+  return $arrival
+}
+
+proc port_offsets {port_cells} {
+  sta::worst_slack_cmd max
+  set total 0.0
+  set arrivals [dict create]
+  foreach pin [all_registers -clock_pins -clock clk] {
+    set arrival [slow_rise_arrival $pin]
+    if {$arrival ne ""} {
+      set total [expr {$total + $arrival}]
+      dict set arrivals [get_full_name [get_cells -of_objects $pin]] $arrival
+    }
+  }
+  set mean [expr {$total / [dict size $arrivals]}]
+  set offsets [dict create]
+  foreach name [dict keys $port_cells] {
+    if {![dict exists $arrivals $name]} {
+      error "port register $name has no clk arrival at SS"
+    }
+    dict set offsets $name [expr {[dict get $arrivals $name] - $mean}]
+  }
+  return [list $mean $offsets]
+}
+
+proc clock_path {cell} {
+  set path {}
+  set inst [clock_driver $cell]
+  while {$inst ne "NULL" && [llength $path] < 30} {
+    lappend path $inst
+    set inst [upper_driver $inst]
+  }
+  return $path
+}
+
+if {$pass ne "typ"} {
+  set port_target 20
+  set port_cells [dict create]
+  set registers [dict create]
+  foreach cell [all_registers -cells -clock clk] {
+    dict set registers [get_full_name $cell] 1
+  }
+  foreach pin [concat \
+      [get_fanout -from [get_ports {idx_tdata* idx_tvalid idx_tlast skip_tready}] -endpoints_only] \
+      [get_fanin -to [get_ports {idx_tready skip_tdata* skip_tvalid skip_tlast}] -startpoints_only]] {
+    if {[$pin is_top_level_port]} continue
+    set cell [get_cells -of_objects $pin]
+    if {[dict exists $registers [get_full_name $cell]]} {
+      dict set port_cells [get_full_name $cell] $cell
+    }
+  }
+  if {[dict size $port_cells] == 0} {
+    error "no stream port registers found"
+  }
+  set port_swaps 0
+  for {set round 1} {$round <= 4} {incr round} {
+    lassign [port_offsets $port_cells] mean offsets
+    set late {}
+    set early {}
+    dict for {name offset} $offsets {
+      if {$offset > $port_target} {
+        lappend late $name
+      } elseif {$offset < -$port_target} {
+        lappend early $name
+      }
+    }
+    set values [dict values $offsets]
+    puts [format "port registers at SS, round %d: mean %.1f ps, %.1f to %.1f ps, %d late, %d early" \
+      $round $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+      [llength $late] [llength $early]]
+    if {$round == 4 || [llength $late] == 0} break
+    set setup_before [setup_ps]
+    set swapped [dict create]
+    foreach name $late {
+      set inst [lindex [clock_path [dict get $port_cells $name]] [expr {$round - 1}]]
+      if {$inst eq "" || [dict exists $swapped [$inst getName]]} continue
+      set twin [lvt_twin $inst]
+      if {$twin eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} continue
+      dict set swapped [$inst getName] [list $inst [$inst getMaster]]
+      $inst swapMaster $twin
+    }
+    lassign [port_offsets $port_cells] mean offsets
+    set undone 0
+    dict for {name offset} $offsets {
+      if {$offset >= -$port_target} continue
+      foreach inst [clock_path [dict get $port_cells $name]] {
+        if {[dict exists $swapped [$inst getName]]} {
+          lassign [dict get $swapped [$inst getName]] inst master
+          $inst swapMaster $master
+          dict unset swapped [$inst getName]
+          incr undone
+        }
+      }
+    }
+    set setup_after [setup_ps]
+    if {$setup_after < 0 && $setup_after < $setup_before} {
+      dict for {name entry} $swapped {
+        lassign $entry inst master
+        $inst swapMaster $master
+      }
+      puts [format "round %d: %d swaps taken back, setup would be %.1f ps" $round \
+        [dict size $swapped] $setup_after]
+      break
+    }
+    incr port_swaps [dict size $swapped]
+    puts [format "round %d: %d clock drivers to LVT, %d taken back for early port registers" \
+      $round [dict size $swapped] $undone]
+    dict for {name entry} $swapped {
+      puts "  $name to LVT"
+    }
+  }
+  puts "port registers: $port_swaps clock drivers to LVT"
+}
+
 # Candidates
 set drivers [dict create]
 if {$pass eq "typ"} {

@@ -63,16 +63,26 @@ ECO_SETUP_MARGIN ?= 5
 ECO_CLOCK_SLEW ?= 55
 ECO_CLOCK_HOLD_MARGIN ?= 2
 
+# The ECOs rewrite 6_final.odb, so a stamp with the database's hash keeps a
+# second make from applying them again. A redone final stage removes the stamp
+# with the other 6_ files.
+ECO_STAMP = $(FLOW_RESULTS)/6_eco.sha1
+
 eco: final
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_LIBS="$(call ORFS_VARIABLE,SLOW_LIB_FILES)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=eco_clock_typ ECO_CORNER=typ \
-	  ECO_TYP_LIBS="$(call ORFS_VARIABLE,TC_NLDM_LIB_FILES) $(call ORFS_VARIABLE,ADDITIONAL_LIBS)" \
-	  ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=eco_clock_hold ECO_CORNER=slow_fast \
-	  ECO_SLOW_LIBS="$(call ORFS_VARIABLE,SLOW_LIB_FILES)" ECO_FAST_LIBS="$(call ORFS_VARIABLE,FAST_LIB_FILES)" \
-	  ECO_HOLD_MARGIN=$(ECO_CLOCK_HOLD_MARGIN)
-	$(ORFS) do-gds
+	if [ -f $(ECO_STAMP) ] && [ "$$(sha1sum < $(FLOW_RESULTS)/6_final.odb)" = "$$(cat $(ECO_STAMP))" ]; then \
+	  echo "ECOs already applied to 6_final.odb"; \
+	else \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+	    ECO_LIBS="$(call ORFS_VARIABLE,SLOW_LIB_FILES)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=eco_clock_typ ECO_CORNER=typ \
+	    ECO_TYP_LIBS="$(call ORFS_VARIABLE,TC_NLDM_LIB_FILES) $(call ORFS_VARIABLE,ADDITIONAL_LIBS)" \
+	    ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=eco_clock_hold ECO_CORNER=slow_fast \
+	    ECO_SLOW_LIBS="$(call ORFS_VARIABLE,SLOW_LIB_FILES)" ECO_FAST_LIBS="$(call ORFS_VARIABLE,FAST_LIB_FILES)" \
+	    ECO_HOLD_MARGIN=$(ECO_CLOCK_HOLD_MARGIN) && \
+	  $(ORFS) do-gds && \
+	  sha1sum < $(FLOW_RESULTS)/6_final.odb > $(ECO_STAMP); \
+	fi
 
 # Hand-off views: GDS, abstract, timing models by corner, netlist, parasitics, SDC
 # by mode, scan chains, power and IR reports (scripts/handoff.mk). The bench's
