@@ -135,5 +135,5 @@ The plan was read against the requirements by reviewers who had no part in it, a
    * - G5
      - A core reset taken while the core is idle clears the registers behind the gates on the fourth ``clk`` edge after ``rst_n`` falls, not the third that the interface and the plan gave. No port shows it, and the 8-cycle minimum covers it.
      - minor
-     - The interface (Resets) and the plan now say so.
-     - A directed case of the second reading (``rst_n`` falling while idle). No bench run checks a gated register on those edges.
+     - The interface (Resets) and the plan now say so. The four-state netlist run of run 18 showed that a port does show it at power-up: ``skip_tvalid`` is unknown at the third edge, since the writer's valid register is behind the gate. Open, in signoff/pending.
+     - A directed case of the second reading (``rst_n`` falling while idle), and ``make netlist-checks`` (four-state reset run of the final netlist), which fails on it in run 18.

@@ -96,7 +96,7 @@ Resets
 
 Each reset pin passes through a two-flop synchronizer in its own domain, and ``scan_mode`` selects the pin directly so that the tester controls the reset. Every clock gate's enable includes its domain's reset, so a synchronous reset reaches the flops behind a closed gate.
 
-The core reset takes effect at the latest on the third ``clk`` edge after ``rst_n`` falls: up to two edges through the synchronizer and one edge at which the flops see it. Every pipeline is cleared in that one edge, because every control register has a synchronous reset. If the core was idle, the reset first opens the idle gate, which follows its request one cycle late, so the registers behind it clear on the fourth edge. The ports don't show the difference, because ``idx_tready`` and ``skip_tvalid`` come from free flops or are already low while idle. We ask for 8 cycles, which leaves room for a pin that falls just after an edge and for the gates to open.
+The core reset takes effect at the latest on the third ``clk`` edge after ``rst_n`` falls: up to two edges through the synchronizer and one edge at which the flops see it. Every pipeline is cleared in that one edge, because every control register has a synchronous reset. If the core was idle, the reset first opens the idle gate, which follows its request one cycle late, so the registers behind it clear on the fourth edge. After a running core has gone idle the ports don't show the difference, because ``idx_tready`` comes from a free flop and ``skip_tvalid`` is already low. At power-up they do: the writer's valid register is unknown until the fourth edge, so ``skip_tvalid`` misses the interface's third-edge rule (run 18's four-state netlist run, open in signoff/pending). We ask for 8 cycles, which leaves room for a pin that falls just after an edge and for the gates to open.
 
 The register-port reset must also cancel an access that waits in the core. It takes effect on the ``reg_clk`` side within three ``reg_clk`` edges and clears the registered request. The request's fall reaches the core within three ``clk`` cycles (under 3 ns), and the core drops its acknowledge in the next cycle, well inside one more ``reg_clk`` cycle. The acknowledge synchronizer is held in reset meanwhile, so by the fifth ``reg_clk`` edge the core is idle and no stale acknowledge can reach the host. We ask for 8 ``reg_clk`` cycles.
 
@@ -118,7 +118,7 @@ One idle gate at the root of the core's tree stops the whole core when no row gr
 
 The gates form two levels. The idle gate takes ``clk``, and every other gate takes the idle gate's output ``clk_core``. Below the idle gate no gate drives another: a leaf gate ANDs its lane gate's enable into its own (a constant word's gate is enabled by its lane's terms and the word's write strobe together), which gives the same edges in every cycle. So in an idle cycle only the free branch and the wire to the idle gate switch.
 
-A gate's enable is checked at the gate's own clock pin, which lies the depth of the tree below it earlier than the flops that launch the enable. At the root that depth is most of the tree (about 620 ps at SS), which leaves about 200 ps of the period for the enable path. So the idle gate's enable comes from one flop, ``core_enable_early``, placed beside the gate (``flow/pre_cts.tcl``), and the request is registered into it: an OR of ``rst``, ``wake``, ``idx_tready``, the loader's ``loading``, ``pruning`` and ``draining`` and the configuration block's ``config_busy``. The gate therefore follows its request one cycle late, and every request that needs an edge rises a cycle ahead of that edge. A beat is accepted only once ``wake`` has raised ``idx_tready`` a cycle after ``idx_tvalid``, ``loading`` hands over to ``pruning`` and ``draining`` in the same cycle, and a register access asks for the clock from the cycle it is pending, one cycle before its first lane step. The gate stays open one cycle after the request falls, which costs nothing else. ``make first-beat`` offers a one-beat row group against a configuration write in each phase of ``reg_clk`` and fails if an edge is lost.
+A gate's enable is checked at the gate's own clock pin, which lies the depth of the tree below it earlier than the flops that launch the enable. At the root that depth is most of the tree (about 620 ps at SS), which leaves about 200 ps of the period for the enable path. So the idle gate's enable comes from one flop, ``core_enable_early``, placed beside the gate before the tree (``flow/pre_cts.tcl``; the tree builder then moves the gate, which run 18 left open), and the request is registered into it: an OR of ``rst``, ``wake``, ``idx_tready``, the loader's ``loading``, ``pruning`` and ``draining`` and the configuration block's ``config_busy``. The gate therefore follows its request one cycle late, and every request that needs an edge rises a cycle ahead of that edge. A beat is accepted only once ``wake`` has raised ``idx_tready`` a cycle after ``idx_tvalid``, ``loading`` hands over to ``pruning`` and ``draining`` in the same cycle, and a register access asks for the clock from the cycle it is pending, one cycle before its first lane step. The gate stays open one cycle after the request falls, which costs nothing else. ``make first-beat`` offers a one-beat row group against a configuration write in each phase of ``reg_clk`` and fails if an edge is lost.
 
 The same depth rules out an enable taken straight from an input port. The loader's beat registers take ``idx_tdata`` on every edge while ``idx_tready`` is high, so their gate's enable is a flop output. Data taken in a cycle without ``idx_tvalid`` is never used, because a lane copies the beat registers only on the edge after an accepted beat (``wr_hit``). With ``idx_tvalid`` in that enable, the 360 ps input budget, counted from the port registers' mean arrival, met the gate a tree's depth earlier and missed by 58 ps at global route (run 13, variant ``rootgate3``).
 
@@ -132,8 +132,8 @@ item                                   plan
 =====================================  ==========================================================
 gate levels                            two, the idle gate on ``clk`` at the root and every other gate on ``clk_core``
 ungated flops                          configuration block, register port, synchronizers, ``wake``, ``idx_tready``, ``core_enable_early``
-insertion delay to registers at SS     under 600 ps, mean about 490 ps (run 17)
-skew over registers                    about 130 ps at SS (run 17), set by the gates' own trees
+insertion delay to registers at SS     under 700 ps, mean about 615 ps (run 18)
+skew over registers                    about 140 ps at SS (run 18), set by the gates' own trees
 stream port registers                  within 30 ps of the mean arrival at SS (interface budget)
 clock pin slew                         60 ps at TT (sign-off), built for 70 ps at SS
 buffers                                BUFx4, BUFx8 and BUFx12, RVT, clusters of 20 flops within 40 um
@@ -142,13 +142,13 @@ leaf buffers                           within 10 um of the centre of their flops
 layers and rules                       estimated on M5; the root nets get the builder's double spacing
 =====================================  ==========================================================
 
-``make clock-report`` prints the insertion delay and skew at SS and FF, one corner a session, and fails on a port register outside the 30 ps. Run 17 kept every row except the port registers, which spread from -53 to +52 ps of the mean at SS after routing (within 23 ps at FF), and the clock pin slew (64 ps at 2 pins, down from 87 ps at 23 in run 14). Both stand in signoff/pending.
+``make clock-report`` prints the insertion delay and skew at SS and FF, one corner a session, and fails on a port register outside the 30 ps. Run 18 keeps every row except the clock pin slew: the idle gate's enable flop switches in 102 ps at TT, because the tree builder moved the gate away from it and clocked the flop from a distant branch net (signoff/pending). Its port registers lie from -21.7 to +12.8 ps of the mean at SS and from -10.6 to +23.8 ps at FF.
 
-The tree is balanced across gated and free branches, and the port registers of both streams stay within 30 ps of the mean clock arrival. The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of the flops that feed them, so their clock pins are taken off before the tree is built and hung afterwards on their lane's tree, at the level of the branch net above the leaf nearest the pin (``flow/post_cts_hang.tcl``). Each SRAM has a clock buffer of its own, placed by that branch's driver and fed from the net above it, because a macro's clock pin (25 fF) and its wire on the branch net itself slowed every leaf below it (run 11 missed the clock slew limit and hold there). A stream port register more than 25 ps early at SS then gets a clock buffer of its own (``flow/port_skew.tcl``). For one more than 25 ps late, its leaf buffer is fed from the net one level higher, which takes one buffer's delay off the whole leaf, and a raised leaf whose port registers then come out early goes back. A buffer of its own for each late register instead loaded one writer branch with 175 buffers (142 ps of slew, run 16). The step judges the placement estimate, and the registers have spread after routing at SS (run 17).
+The tree is balanced across gated and free branches, and the port registers of both streams stay within 30 ps of the mean clock arrival. The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of the flops that feed them, so their clock pins are taken off before the tree is built and hung afterwards on their lane's tree, at the level of the branch net above the leaf nearest the pin (``flow/post_cts_hang.tcl``). Each SRAM has a clock buffer of its own, placed by that branch's driver and fed from the net above it, because a macro's clock pin (25 fF) and its wire on the branch net itself slowed every leaf below it (run 11 missed the clock slew limit and hold there). A stream port register more than 25 ps early at SS then gets a clock buffer of its own (``flow/port_skew.tcl``). For one more than 25 ps late, its leaf buffer is fed from the net one level higher, which takes one buffer's delay off the whole leaf. A raised leaf whose port registers then come out early goes back, and the registers that were late on it get a buffer of their own fed from the leaf's input net. A buffer of its own for every late register instead loaded one writer branch with 175 buffers (142 ps of slew, run 16). The timing repair that follows must leave the tree as built, so every clock net driver is ``dont_touch`` while it runs (``flow/clock_cells.tcl``). In run 17 the repair swapped five trunk buffers to LVT after the port step, which moved the mean arrival 34 ps and left the port registers up to 53 ps from it.
 
 The global router keeps only the non-leaf clock nets on M4 to M7, so a leaf net runs on M2 and M3 like a signal. The tree builder left some leaf buffers tens of microns from their flops (lane 4's constant word leaves, about 50 um), and those leaves broke the clock slew limit in run 14. After the tree, a leaf buffer more than 10 um from the centre of its flops moves there (``flow/leaf_place.tcl``), so the longer wire lies on the net above it, on the clock layers.
 
-The last setup violations are fixed on the routed database (``make eco``): ``flow/eco.tcl`` swaps RVT cells on the paths short of setup to their LVT twins, which share their footprint, so no wire moves. Then ``flow/eco_clock.tcl`` swaps the clock driver of any leaf that switches slower than 55 ps at TT, and of any register or SRAM that captures a path within 2 ps of hold, to LVT. An earlier capture edge fixes hold without a new cell. LVT cells left on paths that are still short then go back to RVT, and any swap that costs setup is taken back. Hold buffers would need new wires. A routing ECO that added them while keeping every other wire stopped in detailed routing in three tries (DRT-1231 on a scan-enable pin of a net it had not touched, runs 11 and 12), so it was taken out of the flow, and hold is met by the tree and by these swaps.
+The last setup violations are fixed on the routed database (``make eco``): ``flow/eco.tcl`` swaps RVT cells on the paths short of setup to their LVT twins, which share their footprint, so no wire moves. Then ``flow/eco_clock.tcl`` swaps the clock driver of any leaf that switches slower than 55 ps at TT to LVT. At SS with the extracted wires, a stream port register more than 20 ps later than the mean arrival gets its leaf's clock driver swapped to LVT, and the driver one level up in the next round if it is still late, for up to three rounds. A round's swap that leaves a port register more than 20 ps early is taken back. Last it swaps the clock driver of any register or SRAM that captures a path within 2 ps of hold to LVT. An earlier capture edge fixes hold without a new cell. LVT cells left on paths that are still short then go back to RVT, and any swap that costs setup is taken back. Hold buffers would need new wires. A routing ECO that added them while keeping every other wire stopped in detailed routing in three tries (DRT-1231 on a scan-enable pin of a net it had not touched, runs 11 and 12), so it was taken out of the flow, and hold is met by the tree and by these swaps.
 
 Scan
 ----

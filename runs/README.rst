@@ -43,8 +43,8 @@ stop after the tree (propagated clocks, placement parasitics), as does
 run 13, whose row is its variant ``rootgate3`` with the flow's own figures, and run 15, stopped in global route; run 8 was
 stopped in repair and shows its figures before repair, as does run 10, and
 run 9's overflow is that of a trial global route of its tree. Run 16's row is its variant ``rootgate5`` at global route, with the flow's own
-figures. Runs 11, 12, 14
-and 17 are routed, and their figures are sign-off's, with extracted parasitics,
+figures. Runs 11, 12, 14,
+17 and 18 are routed, and their figures are sign-off's, with extracted parasitics,
 after the ECOs; its DRC count is the router's and the deck's markers outside
 the rules that stock blocks break. Overflow is otherwise the
 global placer's final density overflow and the share of tiles over capacity
@@ -70,6 +70,7 @@ Run  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow      DRC  Cell area (um2
 15   tree       -142.1    -14,398   +11.8      n/a           n/a  n/a
 16   route      -0.95     -2.7      n/a        0 / 0         n/a  n/a
 17   sign-off   +5.3      0.0       +2.4       0 / 0         0    9,543 + 12,640
+18   sign-off   +6.3      0.0       +2.4       0 / 0         0    9,600 + 12,640
 ===  =========  ========  ========  =========  ============  ===  ===============
 
 The cell area is standard cells without taps, then the SRAMs. Runs 1 to 3
@@ -142,9 +143,11 @@ script, which moved a branch buffer and was stopped.
 ``run16_root_gate_trial.rst`` records the root idle gate at the tree and at
 global route (its RTL and hooks in ``run16_root_idle_gate.patch``).
 ``run17_closing.rst`` records the clean rebuild of commit ``cd900e9``, the
-release 1.1 run.
+release 1.1 run. ``run18_closing.rst`` records the rebuild with the root idle
+gate, the cause of run 17's port register spread and the ECO's port pass,
+the release 1.2 run.
 
-``route.png`` shows run 17: SRAMs in grey, cells in blue, M4 wires in
+``route.png`` shows run 18: SRAMs in grey, cells in blue, M4 wires in
 green and M5 in red.
 
 ``place.png`` shows run 6: SRAM obstructions in grey, cell outlines in
