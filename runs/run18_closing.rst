@@ -135,7 +135,9 @@ Sign-off
 verdict was ``SIGNOFF OPEN giant_pip (not signed off): 29 passed; open:
 clocks``. Its record check passed against run 17's figures. With the pending
 list rewritten for run 18, ``signoff run --record`` ran again on the same
-database and wrote runs/signoff.csv.
+database (``SIGNOFF OPEN giant_pip (not signed off): 28 passed; open:
+clocks``, the record check not applicable in that run) and wrote
+runs/signoff.csv.
 
 =========================  ==========================================================  ==========================================
 check                      run 18                                                      run 17
