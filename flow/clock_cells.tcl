@@ -1,9 +1,9 @@
 # Clock tree cells out of reach of timing repair
-# The repair's critical VT swap takes the fanin cone of its worst endpoints, and
-# that cone runs back through the launching flops into the clock tree. In run 17
-# it swapped five trunk buffers to LVT after the port step had balanced the
-# stream port registers, which moved the mean clk arrival 34 ps earlier at SS
-# and left the port registers up to 53 ps from it.
+# In run 17 the repair after the tree swapped five trunk buffers to LVT after the
+# port step had balanced the stream port registers. That moved the mean clk
+# arrival 34 ps earlier at SS and left the port registers up to 53 ps from it.
+# The likely source is the repair's critical VT swap, whose fanin cone runs back
+# through the launching flops into the tree; we did not confirm it in the tool.
 
 proc clock_cells_dont_touch {flag} {
   set count 0

@@ -132,3 +132,49 @@ foreach {name root_name} $::sram_clock_nets {
     [$buffer getName] [$feed getName] \
     [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
+
+# Idle gate enable flop on the gate's clock net
+# The tree builder moves each clock gate to the middle of the branch it drives,
+# so the idle gate no longer stands where pre_cts.tcl put its enable flop, and
+# the builder clocks the flop from whichever free net it likes (run 18: a net
+# whose driver stood 98 um away, 102 ps of slew at TT). The flop goes back beside
+# the gate and hangs on the gate's own clock net, so the enable is launched and
+# checked at one clock point.
+set idle_gate [$block findInst u_idle_gate.u_icg]
+set enable_flop [$block findInst $::idle_enable_flop]
+if {$idle_gate eq "NULL" || $enable_flop eq "NULL"} {
+  utl::error FLW 953 "idle gate or its enable flop $::idle_enable_flop is gone"
+}
+set gate_clock [[$idle_gate findITerm CLK] getNet]
+set flop_clock [$enable_flop findITerm CLK]
+set old_clock [$flop_clock getNet]
+$flop_clock disconnect
+$flop_clock connect $gate_clock
+
+# A builder buffer left without loads goes, and so on up
+while {$old_clock ne "NULL" && $old_clock ne $gate_clock} {
+  set loads 0
+  foreach iterm [$old_clock getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads > 0 || [llength [$old_clock getBTerms]] > 0} break
+  set driver ""
+  foreach iterm [$old_clock getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![is_clock_repeater $driver]} break
+  set above [[$driver findITerm A] getNet]
+  utl::report "[$driver getName] drives nothing once the enable flop has left it, removed"
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $old_clock
+  set old_clock $above
+}
+
+lassign [$idle_gate getLocation] gate_x gate_y
+$enable_flop setLocation [expr {$gate_x + [[$idle_gate getMaster] getWidth]}] $gate_y
+$enable_flop setPlacementStatus PLACED
+utl::report "[$enable_flop getName] beside the idle gate, clocked from [$gate_clock getName]"

@@ -22,34 +22,43 @@ utl::report "SRAM clock pins held out of the tree: [dict size $::sram_clock_nets
 # Idle gate enable flop beside the gate
 # The enable of the gate at the root is checked a tree's depth before the flops
 # that launch it, so it comes from one flop, and that flop sits beside the gate.
+# The reset joins the enable through one gate of logic (rtl/giant_pip.v).
 set idle_gate [$block findInst u_idle_gate.u_icg]
 if {$idle_gate eq "NULL"} {
   utl::error FLW 946 "no idle gate u_idle_gate.u_icg"
 }
-set net [[$idle_gate findITerm ENA] getNet]
-set enable_flop ""
-for {set depth 0} {$depth < 20 && $enable_flop eq ""} {incr depth} {
-  set driver ""
+set pending [list [[$idle_gate findITerm ENA] getNet]]
+set seen {}
+set enable_flops {}
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[dict exists $seen [$net getName]]} continue
+  dict set seen [$net getName] 1
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[[$driver getMaster] isSequential]} {
+      if {[string match core_enable_early* [$driver getName]]} {
+        lappend enable_flops $driver
+      }
+      continue
+    }
+    if {[dict size $seen] > 40} {
+      utl::error FLW 948 "idle gate enable cone runs past [$driver getName]"
+    }
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend pending [$input getNet]
+      }
     }
   }
-  if {$driver eq ""} {
-    utl::error FLW 947 "idle gate enable net [$net getName] has no driver"
-  }
-  set master [[$driver getMaster] getName]
-  if {[[$driver getMaster] isSequential]} {
-    set enable_flop $driver
-  } elseif {[regexp {^(BUF|HB|INV)} $master]} {
-    set net [[$driver findITerm A] getNet]
-  } else {
-    utl::error FLW 948 "idle gate enable comes from $master [$driver getName], not a flop"
-  }
 }
-if {$enable_flop eq ""} {
-  utl::error FLW 949 "no flop found behind the idle gate's enable"
+if {[llength $enable_flops] != 1} {
+  utl::error FLW 949 "expected one core_enable_early flop behind the idle gate's enable, found [llength $enable_flops]"
 }
+set enable_flop [lindex $enable_flops 0]
+set ::idle_enable_flop [$enable_flop getName]
 
 # Clock slew
 # Sign-off allows 60 ps at every clock pin at TT. The builder sizes its wires for

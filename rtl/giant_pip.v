@@ -159,11 +159,15 @@ module giant_pip #(
     // runs off its output, so the trunk stops while the block is idle. Its
     // enable check falls a tree's depth before the flops of the request, so the
     // request is registered into one free flop that the layout places beside the
-    // gate (flow/pre_cts.tcl). So the gate follows its request one cycle late.
+    // gate (flow/pre_cts.tcl, flow/post_cts_hang.tcl). So the gate follows its
+    // request one cycle late.
     // Every request that needs an edge is up a cycle ahead of it: a beat is
     // accepted only once wake has raised idx_tready, and a register access is
     // pending before its first lane step. The gate stays open one cycle after
     // the request falls.
+    // The reset also opens every gate directly. At power-up the enable flop is
+    // unknown until the reset reaches it, and the registers behind the gates
+    // must clear on the same edge as the free ones.
     wire core_request = rst | wake | idx_tready | loading | pruning | draining | config_busy;
     reg core_enable_early;
 
@@ -171,7 +175,7 @@ module giant_pip #(
         core_enable_early <= core_request;
     end
 
-    assign core_enable = core_enable_early;
+    assign core_enable = core_enable_early | rst;
 
     pip_clock_gate u_idle_gate (
         .clk         (clk),
