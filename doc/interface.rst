@@ -192,7 +192,7 @@ A six-lane row group of 256 pages per lane, every page passing, takes under 300 
 Resets
 ------
 
-Both reset pins are asynchronous and active low. Each passes through a two-flop synchronizer in its own clock domain, and takes effect at the ports on the third rising edge of that clock after the pin falls, at the latest. In an idle core the registers behind the clock gates clear one edge later. Its release takes effect two or three edges after the pin rises. A reset of one domain alone clears only that domain.
+Both reset pins are asynchronous and active low. Each passes through a two-flop synchronizer in its own clock domain, and takes effect at the ports on the third rising edge of that clock after the pin falls, at the latest. Its release takes effect two or three edges after the pin rises. A reset of one domain alone clears only that domain.
 
 A core reset drops every loaded row group, the configuration (enables, tree, lane controls and term controls, all to 0), the counters, and any skip-list output in flight, and sets ``HOLD``. Constants A and B keep their values over a core reset, and are unknown after power-up until written. From the third ``clk`` edge after ``rst_n`` falls until the host has written ``COMMIT``, ``idx_tready`` and ``skip_tvalid`` are low. ``rst_n`` must stay low for at least 8 ``clk`` cycles. A register access in progress during a core reset waits and completes after the reset, because the request is a level.
 

@@ -96,7 +96,7 @@ Resets
 
 Each reset pin passes through a two-flop synchronizer in its own domain, and ``scan_mode`` selects the pin directly so that the tester controls the reset. Every clock gate's enable includes its domain's reset, so a synchronous reset reaches the flops behind a closed gate.
 
-The core reset takes effect at the latest on the third ``clk`` edge after ``rst_n`` falls: up to two edges through the synchronizer and one edge at which the flops see it. Every pipeline is cleared in that one edge, because every control register has a synchronous reset. If the core was idle, the reset first opens the idle gate, which follows its request one cycle late, so the registers behind it clear on the fourth edge. After a running core has gone idle the ports don't show the difference, because ``idx_tready`` comes from a free flop and ``skip_tvalid`` is already low. At power-up they do: the writer's valid register is unknown until the fourth edge, so ``skip_tvalid`` misses the interface's third-edge rule (run 18's four-state netlist run, open in signoff/pending). We ask for 8 cycles, which leaves room for a pin that falls just after an edge and for the gates to open.
+The core reset takes effect at the latest on the third ``clk`` edge after ``rst_n`` falls: up to two edges through the synchronizer and one edge at which the flops see it. Every pipeline is cleared in that one edge, because every control register has a synchronous reset. The synchronized reset also opens the idle gate directly, not only through its enable flop, so the registers behind the gates clear on the same edge as the free ones. This matters at power-up, when the enable flop is unknown until the reset reaches it. Through the flop alone the gate opened one edge late, and run 18's four-state netlist run showed ``skip_tvalid`` unknown on the third edge. We ask for 8 cycles, which leaves room for a pin that falls just after an edge.
 
 The register-port reset must also cancel an access that waits in the core. It takes effect on the ``reg_clk`` side within three ``reg_clk`` edges and clears the registered request. The request's fall reaches the core within three ``clk`` cycles (under 3 ns), and the core drops its acknowledge in the next cycle, well inside one more ``reg_clk`` cycle. The acknowledge synchronizer is held in reset meanwhile, so by the fifth ``reg_clk`` edge the core is idle and no stale acknowledge can reach the host. We ask for 8 ``reg_clk`` cycles.
 
@@ -118,7 +118,7 @@ One idle gate at the root of the core's tree stops the whole core when no row gr
 
 The gates form two levels. The idle gate takes ``clk``, and every other gate takes the idle gate's output ``clk_core``. Below the idle gate no gate drives another: a leaf gate ANDs its lane gate's enable into its own (a constant word's gate is enabled by its lane's terms and the word's write strobe together), which gives the same edges in every cycle. So in an idle cycle only the free branch and the wire to the idle gate switch.
 
-A gate's enable is checked at the gate's own clock pin, which lies the depth of the tree below it earlier than the flops that launch the enable. At the root that depth is most of the tree (about 620 ps at SS), which leaves about 200 ps of the period for the enable path. So the idle gate's enable comes from one flop, ``core_enable_early``, placed beside the gate before the tree (``flow/pre_cts.tcl``; the tree builder then moves the gate, which run 18 left open), and the request is registered into it: an OR of ``rst``, ``wake``, ``idx_tready``, the loader's ``loading``, ``pruning`` and ``draining`` and the configuration block's ``config_busy``. The gate therefore follows its request one cycle late, and every request that needs an edge rises a cycle ahead of that edge. A beat is accepted only once ``wake`` has raised ``idx_tready`` a cycle after ``idx_tvalid``, ``loading`` hands over to ``pruning`` and ``draining`` in the same cycle, and a register access asks for the clock from the cycle it is pending, one cycle before its first lane step. The gate stays open one cycle after the request falls, which costs nothing else. ``make first-beat`` offers a one-beat row group against a configuration write in each phase of ``reg_clk`` and fails if an edge is lost.
+A gate's enable is checked at the gate's own clock pin, which lies the depth of the tree below it earlier than the flops that launch the enable. At the root that depth is most of the tree (about 620 ps at SS), which leaves about 200 ps of the period for the enable path. So the idle gate's enable comes from one flop, ``core_enable_early``, ORed only with the synchronized reset, and the request is registered into it: an OR of ``rst``, ``wake``, ``idx_tready``, the loader's ``loading``, ``pruning`` and ``draining`` and the configuration block's ``config_busy``. The gate therefore follows its request one cycle late, and every request that needs an edge rises a cycle ahead of that edge. A beat is accepted only once ``wake`` has raised ``idx_tready`` a cycle after ``idx_tvalid``, ``loading`` hands over to ``pruning`` and ``draining`` in the same cycle, and a register access asks for the clock from the cycle it is pending, one cycle before its first lane step. The gate stays open one cycle after the request falls, which costs nothing else. The flop and the core reset synchronizer are placed beside the gate before the tree, with the gate where the tree builder moves it, the middle of its sinks' bounding box (``flow/pre_cts.tcl``). After the tree they are placed beside the gate again and share a clock buffer of their own, fed from the free branch net above the enable flop's leaf (``flow/post_cts_hang.tcl``). Their clock then arrives level with the other free flops, which splits the period between the enable check at the gate (51 ps of slack at SS in run 18) and the request into the flop (220 ps). Clocked from the gate's own clock net instead, the flop's request path missed by 102 ps after repair in a trial on run 18's placement. ``make first-beat`` offers a one-beat row group against a configuration write in each phase of ``reg_clk`` and fails if an edge is lost.
 
 The same depth rules out an enable taken straight from an input port. The loader's beat registers take ``idx_tdata`` on every edge while ``idx_tready`` is high, so their gate's enable is a flop output. Data taken in a cycle without ``idx_tvalid`` is never used, because a lane copies the beat registers only on the edge after an accepted beat (``wr_hit``). With ``idx_tvalid`` in that enable, the 360 ps input budget, counted from the port registers' mean arrival, met the gate a tree's depth earlier and missed by 58 ps at global route (run 13, variant ``rootgate3``).
 

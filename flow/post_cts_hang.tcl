@@ -133,48 +133,68 @@ foreach {name root_name} $::sram_clock_nets {
     [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 
-# Idle gate enable flop on the gate's clock net
-# The tree builder moves each clock gate to the middle of the branch it drives,
-# so the idle gate no longer stands where pre_cts.tcl put its enable flop, and
-# the builder clocks the flop from whichever free net it likes (run 18: a net
-# whose driver stood 98 um away, 102 ps of slew at TT). The flop goes back beside
-# the gate and hangs on the gate's own clock net, so the enable is launched and
-# checked at one clock point.
+# Idle gate's flops beside the gate, on a clock buffer of their own
+# The tree builder clocks the idle gate's enable flop and the core reset
+# synchronizer from whichever free branch nets it likes, and a lone flop at the
+# middle of the die can end up on a net whose driver stands far off (run 18: the
+# enable flop 98 um from its driver, 102 ps of slew at TT). These flops go back
+# beside the gate, which the builder may have moved, and share one buffer of
+# their own fed from the net above the enable flop's branch net. The long wire
+# then lies on that net, on the clock layers, and the flops stay level with the
+# other free flops, where the gate's enable check and the request into the flop
+# share the period (run 18: 51 and 220 ps of slack at SS). Clocked from the
+# gate's own clock net instead, the request path missed by 102 ps after repair.
 set idle_gate [$block findInst u_idle_gate.u_icg]
-set enable_flop [$block findInst $::idle_enable_flop]
-if {$idle_gate eq "NULL" || $enable_flop eq "NULL"} {
-  utl::error FLW 953 "idle gate or its enable flop $::idle_enable_flop is gone"
+if {$idle_gate eq "NULL"} {
+  utl::error FLW 953 "idle gate u_idle_gate.u_icg is gone"
 }
-set gate_clock [[$idle_gate findITerm CLK] getNet]
-set flop_clock [$enable_flop findITerm CLK]
-set old_clock [$flop_clock getNet]
-$flop_clock disconnect
-$flop_clock connect $gate_clock
-
-# A builder buffer left without loads goes, and so on up
-while {$old_clock ne "NULL" && $old_clock ne $gate_clock} {
-  set loads 0
-  foreach iterm [$old_clock getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    }
+set flops {}
+foreach name $::idle_group {
+  set flop [$block findInst $name]
+  if {$flop eq "NULL"} {
+    utl::error FLW 953 "flop $name of the idle gate's group is gone"
   }
-  if {$loads > 0 || [llength [$old_clock getBTerms]] > 0} break
-  set driver ""
-  foreach iterm [$old_clock getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || ![is_clock_repeater $driver]} break
-  set above [[$driver findITerm A] getNet]
-  utl::report "[$driver getName] drives nothing once the enable flop has left it, removed"
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $old_clock
-  set old_clock $above
+  lappend flops $flop
 }
+set branch [[[lindex $flops 0] findITerm CLK] getNet]
+set branch_driver [[driver_iterm $branch] getInst]
+if {[is_clock_repeater $branch_driver]} {
+  set feed [[$branch_driver findITerm A] getNet]
+} else {
+  set feed $branch
+}
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set buffer [odb::dbInst_create $block $buffer_master idle_group_clkbuf]
+set net [odb::dbNet_create $block idle_group_clk]
+$net setSigType CLOCK
+[$buffer findITerm A] connect $feed
+[$buffer findITerm Y] connect $net
 
 lassign [$idle_gate getLocation] gate_x gate_y
-$enable_flop setLocation [expr {$gate_x + [[$idle_gate getMaster] getWidth]}] $gate_y
-$enable_flop setPlacementStatus PLACED
-utl::report "[$enable_flop getName] beside the idle gate, clocked from [$gate_clock getName]"
+set east [expr {$gate_x + [[$idle_gate getMaster] getWidth]}]
+set west $gate_x
+foreach flop $flops {
+  set clock [$flop findITerm CLK]
+  set old [$clock getNet]
+  $clock disconnect
+  $clock connect $net
+  # A builder buffer left without loads goes
+  if {$old ne $feed && [llength [driven_insts $old]] == 0} {
+    set driver [[driver_iterm $old] getInst]
+    if {[is_clock_repeater $driver]} {
+      utl::report "[$driver getName] drives nothing once [$flop getName] has left it, removed"
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old
+    }
+  }
+  if {[string match core_enable_early* [$flop getName]]} {
+    $flop setLocation $east $gate_y
+  } else {
+    set west [expr {$west - [[$flop getMaster] getWidth]}]
+    $flop setLocation $west $gate_y
+  }
+  $flop setPlacementStatus PLACED
+}
+$buffer setLocation $gate_x [expr {$gate_y + [[$idle_gate getMaster] getHeight]}]
+$buffer setPlacementStatus PLACED
+utl::report "[join $::idle_group {, }] beside the idle gate, clocked by [$buffer getName] from [$feed getName]"

@@ -103,7 +103,44 @@ if {$gates == 0} {
   utl::error FLW 940 "no clock gate found"
 }
 utl::report "Clock gates placed at the centre of their sinks: $gates"
-lassign [$idle_gate getLocation] gate_x gate_y
+# Idle gate, its enable flop and the core reset synchronizer
+# The tree builder moves a gate to the middle of the bounding box of its output
+# net (run 18: the idle gate went 49 um west of the sinks' centroid), so the idle
+# gate goes there now. Its enable flop and the core reset synchronizer stand
+# beside it, because the reset opens the gate directly and that path ends at the
+# gate's early clock pin.
+set box_x0 ""
+foreach iterm [[[$idle_gate findITerm GCLK] getNet] getITerms] {
+  if {![$iterm isInputSignal]} continue
+  lassign [sink_xy $iterm] sink_x sink_y
+  if {$box_x0 eq ""} {
+    lassign [list $sink_x $sink_y $sink_x $sink_y] box_x0 box_y0 box_x1 box_y1
+  }
+  set box_x0 [expr {min($box_x0, $sink_x)}]
+  set box_y0 [expr {min($box_y0, $sink_y)}]
+  set box_x1 [expr {max($box_x1, $sink_x)}]
+  set box_y1 [expr {max($box_y1, $sink_y)}]
+}
+set gate_x [expr {($box_x0 + $box_x1) / 2 - [[$idle_gate getMaster] getWidth] / 2}]
+set gate_y [expr {($box_y0 + $box_y1) / 2}]
+$idle_gate setLocation $gate_x $gate_y
 $enable_flop setLocation [expr {$gate_x + [[$idle_gate getMaster] getWidth]}] $gate_y
-utl::report "[$enable_flop getName] placed beside the idle gate"
+set ::idle_group [list $::idle_enable_flop]
+set x $gate_x
+foreach stage {second first} {
+  set flop ""
+  foreach inst [$block getInsts] {
+    if {[string match "u_core_rst_sync.$stage*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+      set flop $inst
+    }
+  }
+  if {$flop eq ""} {
+    utl::error FLW 954 "no core reset synchronizer flop u_core_rst_sync.$stage"
+  }
+  set x [expr {$x - [[$flop getMaster] getWidth]}]
+  $flop setLocation $x $gate_y
+  $flop setPlacementStatus PLACED
+  lappend ::idle_group [$flop getName]
+}
+utl::report "[join $::idle_group {, }] placed beside the idle gate"
 detailed_placement
