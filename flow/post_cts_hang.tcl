@@ -139,11 +139,12 @@ foreach {name root_name} $::sram_clock_nets {
 # middle of the die can end up on a net whose driver stands far off (run 18: the
 # enable flop 98 um from its driver, 102 ps of slew at TT). These flops go back
 # beside the gate, which the builder may have moved, and share one buffer of
-# their own fed from the net above the enable flop's branch net. The long wire
-# then lies on that net, on the clock layers, and the flops stay level with the
-# other free flops, where the gate's enable check and the request into the flop
-# share the period (run 18: 51 and 220 ps of slack at SS). Clocked from the
-# gate's own clock net instead, the request path missed by 102 ps after repair.
+# their own fed from the net two levels above the enable flop's leaf. The long
+# wire then lies on that net, on the clock layers. The flops' clock then comes
+# about one buffer level ahead of the other free flops, which splits the period
+# between the gate's enable check and the request into the flop. Fed one level
+# above the leaf, the enable check kept 1 ps at SS after repair and the request
+# 214 ps; clocked from the gate's own clock net, the request missed by 102 ps.
 set idle_gate [$block findInst u_idle_gate.u_icg]
 if {$idle_gate eq "NULL"} {
   utl::error FLW 953 "idle gate u_idle_gate.u_icg is gone"
@@ -156,12 +157,11 @@ foreach name $::idle_group {
   }
   lappend flops $flop
 }
-set branch [[[lindex $flops 0] findITerm CLK] getNet]
-set branch_driver [[driver_iterm $branch] getInst]
-if {[is_clock_repeater $branch_driver]} {
-  set feed [[$branch_driver findITerm A] getNet]
-} else {
-  set feed $branch
+set feed [[[lindex $flops 0] findITerm CLK] getNet]
+for {set level 0} {$level < 2} {incr level} {
+  set driver [[driver_iterm $feed] getInst]
+  if {![is_clock_repeater $driver]} break
+  set feed [[$driver findITerm A] getNet]
 }
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set buffer [odb::dbInst_create $block $buffer_master idle_group_clkbuf]
