@@ -143,4 +143,66 @@ foreach stage {second first} {
   lappend ::idle_group [$flop getName]
 }
 utl::report "[join $::idle_group {, }] placed beside the idle gate"
+
+# Cells from these flops to the gate's enable
+# The scan mux, the OR and the buffers between them were placed where the
+# flops and the gate stood before. In the first tree of run 19 that left about
+# 270 um of wire from the reset flop to the gate's enable, which missed the
+# enable check by 48 ps. They go beside the gate too. Cells that only feed this
+# path from a port, such as scan_mode's buffers, stay where they are.
+set fanin {}
+set pending [list [[$idle_gate findITerm ENA] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[[$driver getMaster] isSequential] || [dict exists $fanin [$driver getName]]} continue
+    dict set fanin [$driver getName] 1
+    if {[dict size $fanin] > 200} {
+      utl::error FLW 955 "idle gate enable cone passes 200 cells at [$driver getName]"
+    }
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend pending [$input getNet]
+      }
+    }
+  }
+}
+set path_cells {}
+set pending {}
+foreach name $::idle_group {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend pending [$iterm getNet]
+    }
+  }
+}
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if {![dict exists $fanin $name] || [dict exists $path_cells $name]} continue
+    dict set path_cells $name 1
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+if {[dict size $path_cells] == 0} {
+  utl::error FLW 956 "no cells found between the idle gate's flops and its enable"
+}
+set row [[$idle_gate getMaster] getHeight]
+foreach name [dict keys $path_cells] {
+  set inst [$block findInst $name]
+  $inst setLocation $gate_x [expr {$gate_y - $row}]
+  $inst setPlacementStatus PLACED
+}
+utl::report "cells between them and the gate's enable placed beside it: [join [dict keys $path_cells] {, }]"
 detailed_placement
