@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements by reviewers who had no part in it, and later by a second reading of cases. They worked concrete cases through the plan by hand and ran nothing. The change of the clock gating to a root idle gate (rows G1 and G2) had a reading of its own from the requirements and the changed plan, which worked cases cycle by cycle and simulated the case of G1. Its final form, with the beat registers' gate enabled by ``idx_tready``, had a second such reading (rows G3 to G5), which simulated its cases in a directed testbench of its own with the data bus driven as X, zero and random values between beats. Every finding below was checked against the plan, and the plan was changed where it failed. Bench runs are named by their ``+test`` argument (tb/giant_pip_tb.sv), flow runs by their record in runs/.
+The plan was read against the requirements by reviewers who had no part in it, and later by a second reading of cases. They worked concrete cases through the plan by hand and ran nothing. The change of the clock gating to a root idle gate (rows G1 and G2) had a reading of its own from the requirements and the changed plan, which worked cases cycle by cycle and simulated the case of G1. Its final form, with the beat registers' gate enabled by ``idx_tready``, had a second such reading (rows G3 to G5), which simulated its cases in a directed testbench of its own with the data bus driven as X, zero and random values between beats. The fix of G5, the reset opening every gate, had a third such reading, which worked power-up, each reset alone, release, scan shift and capture and the enable's glitch freedom cycle by cycle, ran the bench and the four-state reset run on the RTL and on run 18's final netlist patched by hand to the change, and found no failing case. Every finding below was checked against the plan, and the plan was changed where it failed. Bench runs are named by their ``+test`` argument (tb/giant_pip_tb.sv), flow runs by their record in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -135,5 +135,5 @@ The plan was read against the requirements by reviewers who had no part in it, a
    * - G5
      - A core reset taken while the core is idle clears the registers behind the gates on the fourth ``clk`` edge after ``rst_n`` falls, not the third that the interface and the plan gave. No port shows it, and the 8-cycle minimum covers it.
      - minor
-     - The interface (Resets) and the plan now say so. The four-state netlist run of run 18 showed that a port does show it at power-up: ``skip_tvalid`` is unknown at the third edge, since the writer's valid register is behind the gate. Open, in signoff/pending.
-     - A directed case of the second reading (``rst_n`` falling while idle), and ``make netlist-checks`` (four-state reset run of the final netlist), which fails on it in run 18.
+     - The four-state netlist run of run 18 showed that a port does show it at power-up: ``skip_tvalid`` is unknown at the third edge, since the writer's valid register is behind the gate and the gate's enable flop is unknown until the reset reaches it. The synchronized reset now also opens every gate directly (``core_enable = core_enable_early | rst``), so the registers behind the gates clear on the third edge, and the interface no longer gives an idle core one more edge.
+     - ``make netlist-checks`` (four-state reset run of the final netlist), which failed on run 18 and passed on run 19's placed netlist. The bench's ``resets`` run.

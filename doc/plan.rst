@@ -118,7 +118,18 @@ One idle gate at the root of the core's tree stops the whole core when no row gr
 
 The gates form two levels. The idle gate takes ``clk``, and every other gate takes the idle gate's output ``clk_core``. Below the idle gate no gate drives another: a leaf gate ANDs its lane gate's enable into its own (a constant word's gate is enabled by its lane's terms and the word's write strobe together), which gives the same edges in every cycle. So in an idle cycle only the free branch and the wire to the idle gate switch.
 
-A gate's enable is checked at the gate's own clock pin, which lies the depth of the tree below it earlier than the flops that launch the enable. At the root that depth is most of the tree (about 620 ps at SS), which leaves about 200 ps of the period for the enable path. So the idle gate's enable comes from one flop, ``core_enable_early``, ORed only with the synchronized reset, and the request is registered into it: an OR of ``rst``, ``wake``, ``idx_tready``, the loader's ``loading``, ``pruning`` and ``draining`` and the configuration block's ``config_busy``. The gate therefore follows its request one cycle late, and every request that needs an edge rises a cycle ahead of that edge. A beat is accepted only once ``wake`` has raised ``idx_tready`` a cycle after ``idx_tvalid``, ``loading`` hands over to ``pruning`` and ``draining`` in the same cycle, and a register access asks for the clock from the cycle it is pending, one cycle before its first lane step. The gate stays open one cycle after the request falls, which costs nothing else. The flop and the core reset synchronizer are placed beside the gate before the tree, with the gate where the tree builder moves it, the middle of its sinks' bounding box (``flow/pre_cts.tcl``). After the tree they are placed beside the gate again and share a clock buffer of their own, fed from the free branch net above the enable flop's leaf (``flow/post_cts_hang.tcl``). Their clock then arrives level with the other free flops, which splits the period between the enable check at the gate (51 ps of slack at SS in run 18) and the request into the flop (220 ps). Clocked from the gate's own clock net instead, the flop's request path missed by 102 ps after repair in a trial on run 18's placement. ``make first-beat`` offers a one-beat row group against a configuration write in each phase of ``reg_clk`` and fails if an edge is lost.
+A gate's enable is checked at the gate's own clock pin, which lies the depth of the tree below it earlier than the flops that launch the enable. At the root that depth is most of the tree (about 620 ps at SS), which leaves about 200 ps of the period for the enable path. So the idle gate's enable comes from one flop, ``core_enable_early``, ORed only with the synchronized reset, and the request is registered into it: an OR of ``rst``, ``wake``, ``idx_tready``, the loader's ``loading``, ``pruning`` and ``draining`` and the configuration block's ``config_busy``. The gate therefore follows its request one cycle late, and every request that needs an edge rises a cycle ahead of that edge. A beat is accepted only once ``wake`` has raised ``idx_tready`` a cycle after ``idx_tvalid``, ``loading`` hands over to ``pruning`` and ``draining`` in the same cycle, and a register access asks for the clock from the cycle it is pending, one cycle before its first lane step. The gate stays open one cycle after the request falls, which costs nothing else. The flop, the core reset synchronizer and the cells between them and the gate's enable (the scan mux, the OR and their buffers) are placed beside the gate before the tree, with the gate where the tree builder moves it, at the middle of its sinks' bounding box (``flow/pre_cts.tcl``). After the tree the three flops are placed beside the gate again and share a clock buffer of their own, fed from the free branch two levels above the enable flop's leaf (``flow/post_cts_hang.tcl``). Their clock then comes about one buffer level ahead of the other free flops, which splits the period between the enable check at the gate and the request into the flop. Trials on run 18's placement and run 19's first tree show why. Slacks are at SS after the repair at the tree, except run 18's, which are final:
+
+=================================================  ================  ==========================
+Flops' clock                                       enable check      request into the flop
+=================================================  ================  ==========================
+free leaf net, far from its driver (run 18)        +51 ps            +220 ps, 102 ps slew at TT
+the gate's own clock net                           not the worst     -102 ps
+own buffer, one level above the leaf               +1 ps             +214 ps
+own buffer, two levels above, cells left behind    -48 ps (reset)    +292 ps
+=================================================  ================  ==========================
+
+``make first-beat`` offers a one-beat row group against a configuration write in each phase of ``reg_clk`` and fails if an edge is lost.
 
 The same depth rules out an enable taken straight from an input port. The loader's beat registers take ``idx_tdata`` on every edge while ``idx_tready`` is high, so their gate's enable is a flop output. Data taken in a cycle without ``idx_tvalid`` is never used, because a lane copies the beat registers only on the edge after an accepted beat (``wr_hit``). With ``idx_tvalid`` in that enable, the 360 ps input budget, counted from the port registers' mean arrival, met the gate a tree's depth earlier and missed by 58 ps at global route (run 13, variant ``rootgate3``).
 

@@ -48,9 +48,16 @@ case $action in
         [ "$name" = "$stage" ] && break
       done
     else
+      # Earlier stages keep their order too: a make of an earlier stage in the
+      # same checkout touches its databases, and ORFS would then redo the
+      # stages after it (run 19 restarted its tree stage so).
       found=0
       for name in "${stages[@]}"; do
         [ "$name" = "$stage" ] && found=1
+        if [ $found = 0 ]; then
+          files=$(find "$results" -maxdepth 1 -name "${prefix[$name]}*" | sort)
+          [ -n "$files" ] && touch $files
+        fi
         if [ $found = 1 ]; then
           [ -n "$(find "$results" -maxdepth 1 -name "${prefix[$name]}*" -print -quit)" ] &&
             echo "inputs of $stage changed: removing ${prefix[$name]}* databases"
