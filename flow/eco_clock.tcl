@@ -228,6 +228,72 @@ if {$pass ne "typ"} {
   puts "port registers: $port_swaps clock drivers to LVT"
 }
 
+# Setup paths still under 0 ps at SS
+# The setup ECO swaps cells on the data path, and a path that is LVT all along
+# can still fail (run 19: a merge node's compare into its queue gate, -2.6 ps).
+# Such a path gets its launching register's clock drivers to LVT, the leaf
+# first and then the level above, so that it launches earlier. A swap stays only
+# if the worst setup does not get worse and the total negative slack gets
+# better, the worst hold stays above the lower of the ECO's hold margin and its
+# value before, and no stream port register ends up more than 1 ps further from
+# the mean than the furthest one was before. This runs ahead of the hold pass,
+# whose swaps are kept only while setup holds.
+proc port_spread {port_cells} {
+  lassign [port_offsets $port_cells] mean offsets
+  set spread 0.0
+  dict for {name offset} $offsets {
+    set spread [expr {max($spread, abs($offset))}]
+  }
+  return $spread
+}
+
+proc setup_tns_ps {} {
+  return [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+}
+
+if {$pass ne "typ"} {
+  set spread_before [port_spread $port_cells]
+  set setup_swaps 0
+  for {set level 0} {$level < 3 && [setup_ps] < 0} {incr level} {
+    set candidates [dict create]
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 50 \
+        -endpoint_path_count 1] {
+      set start [get_property $path startpoint]
+      if {[$start is_top_level_port]} continue
+      set chain [clock_path [get_cells -of_objects $start]]
+      if {[llength $chain] > $level} {
+        set inst [lindex $chain $level]
+        dict set candidates [$inst getName] $inst
+      }
+    }
+    dict for {name inst} $candidates {
+      set twin [lvt_twin $inst]
+      if {$twin eq "NULL"} continue
+      set master [$inst getMaster]
+      set setup_now [setup_ps]
+      set tns_now [setup_tns_ps]
+      set hold_now [hold_ps]
+      $inst swapMaster $twin
+      set setup_after [setup_ps]
+      set tns_after [setup_tns_ps]
+      set hold_after [hold_ps]
+      set spread [port_spread $port_cells]
+      if {$setup_after < $setup_now || $tns_after <= $tns_now
+          || $hold_after < min($hold_now, $::env(ECO_HOLD_MARGIN)) - 0.05
+          || $spread > max($spread_before + 1.0, $port_target)} {
+        $inst swapMaster $master
+        puts [format "setup level %d: %s taken back, setup %.1f ps, TNS %.1f ps, hold %.1f ps, port spread %.1f ps" \
+          $level $name $setup_after $tns_after $hold_after $spread]
+      } else {
+        incr setup_swaps
+        puts [format "setup level %d: %s to LVT, setup %.1f ps, TNS %.1f ps, hold %.1f ps, port spread %.1f ps" \
+          $level $name $setup_after $tns_after $hold_after $spread]
+      }
+    }
+  }
+  puts [format "setup paths: %d clock drivers to LVT, worst setup %.1f ps" $setup_swaps [setup_ps]]
+}
+
 # Candidates
 set drivers [dict create]
 if {$pass eq "typ"} {
