@@ -40,6 +40,8 @@ case $action in
     ;;
   check)
     want=$(digest "$stage")
+    # ORFS makes the clock period from the SDC ahead of synthesis
+    [ -f "$results/clock_period.txt" ] && touch "$results/clock_period.txt"
     if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$want" ]; then
       for name in "${stages[@]}"; do
         # in name order, which is ORFS's step order, so no step looks older than its input
