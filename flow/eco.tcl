@@ -55,6 +55,37 @@ for {set round 1} {$round <= 8} {incr round} {
 puts [format "after: worst setup slack %.1f ps, TNS %.1f ps, %d cells swapped" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] $swapped]
 
+# Data pins near the slew limit
+# Liberty's max_transition at SS is 320 ps, and a long net can come out a few ps
+# over it after routing (run 19: 324 ps at the far end of a 200 um net from a
+# BUFx5). The net's driver goes to LVT, whose faster edge takes some 25 ps off
+# there (298 ps). Clock nets are left to the clock ECO.
+set slew_limit $::env(ECO_SLEW_PS)
+set slew_swaps 0
+set slow_pins 0
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input"} continue
+  set slew [get_property $pin slew_max]
+  if {$slew <= $slew_limit} continue
+  incr slow_pins
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)R$} $master -> stem]} continue
+    set twin [$db findMaster ${stem}L]
+    if {$twin eq "NULL"} continue
+    $inst swapMaster $twin
+    incr slew_swaps
+    puts [format "slew: %s %.1f ps, driver %s to LVT, now %.1f ps" [get_full_name $pin] \
+      $slew [$inst getName] [get_property $pin slew_max]]
+  }
+}
+puts [format "slew: %d data pins over %.1f ps, %d drivers to LVT, worst setup %.1f ps" \
+  $slow_pins $slew_limit $slew_swaps [expr {[sta::worst_slack_cmd max] * 1e12}]]
+
 write_db $results/6_final.odb
 write_verilog $results/6_final.v -remove_cells [find_physical_only_masters]
 source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl

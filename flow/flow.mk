@@ -58,6 +58,7 @@ final: route
 # Setup and clock ECOs on the final database (threshold-voltage swaps), then the GDS again.
 # Margins are in ps.
 ECO_SETUP_MARGIN ?= 5
+ECO_SLEW_PS ?= 310
 # Clock ECO: sign-off's clock slew limit is 60 ps at the typical corner, and
 # hold is judged at FF with the same parasitics that the ECO reads.
 ECO_CLOCK_SLEW ?= 55
@@ -73,7 +74,7 @@ eco: final
 	  echo "ECOs already applied to 6_final.odb"; \
 	else \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
-	    ECO_LIBS="$(call ORFS_VARIABLE,SLOW_LIB_FILES)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) && \
+	    ECO_LIBS="$(call ORFS_VARIABLE,SLOW_LIB_FILES)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_PS=$(ECO_SLEW_PS) && \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=eco_clock_typ ECO_CORNER=typ \
 	    ECO_TYP_LIBS="$(call ORFS_VARIABLE,TC_NLDM_LIB_FILES) $(call ORFS_VARIABLE,ADDITIONAL_LIBS)" \
 	    ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) && \
