@@ -1,15 +1,15 @@
 name,figure,value
 giant_pip,bench_prune_cycles,272
-giant_pip,cell_area_um2,9599.78
+giant_pip,cell_area_um2,9608.39
 giant_pip,core_area_um2,40422.8
 giant_pip,die_area_um2,42214.3
-giant_pip,excepted_endpoints,2128
+giant_pip,excepted_endpoints,2130
 giant_pip,exceptions,16
-giant_pip,hold_slack_ns,0.002363
+giant_pip,hold_slack_ns,-0.000578
 giant_pip,max_delays_ns,0.888
 giant_pip,period_ns,0.888
-giant_pip,power_mw,53.0699
-giant_pip,setup_slack_ns,0.006337
-giant_pip,synth_cells,48953
+giant_pip,power_mw,53.0938
+giant_pip,setup_slack_ns,-0.002575
+giant_pip,synth_cells,48961
 giant_pip,timed_endpoints,54976
-giant_pip,wire_length_um,484193
+giant_pip,wire_length_um,482291
