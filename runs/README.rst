@@ -44,7 +44,7 @@ run 13, whose row is its variant ``rootgate3`` with the flow's own figures, and 
 stopped in repair and shows its figures before repair, as does run 10, and
 run 9's overflow is that of a trial global route of its tree. Run 16's row is its variant ``rootgate5`` at global route, with the flow's own
 figures. Runs 11, 12, 14,
-17 and 18 are routed, and their figures are sign-off's, with extracted parasitics,
+17 to 20 are routed, and their figures are sign-off's, with extracted parasitics,
 after the ECOs; its DRC count is the router's and the deck's markers outside
 the rules that stock blocks break. Overflow is otherwise the
 global placer's final density overflow and the share of tiles over capacity
@@ -71,6 +71,8 @@ Run  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow      DRC  Cell area (um2
 16   route      -0.95     -2.7      n/a        0 / 0         n/a  n/a
 17   sign-off   +5.3      0.0       +2.4       0 / 0         0    9,543 + 12,640
 18   sign-off   +6.3      0.0       +2.4       0 / 0         0    9,600 + 12,640
+19   sign-off   -2.6      -2.6      -0.6       0 / 0         0    9,608 + 12,640
+20   sign-off   +1.3      0.0       +2.0       0 / 0         0    9,608 + 12,640
 ===  =========  ========  ========  =========  ============  ===  ===============
 
 The cell area is standard cells without taps, then the SRAMs. Runs 1 to 3
@@ -145,9 +147,12 @@ global route (its RTL and hooks in ``run16_root_idle_gate.patch``).
 ``run17_closing.rst`` records the clean rebuild of commit ``cd900e9``, the
 release 1.1 run. ``run18_closing.rst`` records the rebuild with the root idle
 gate, the cause of run 17's port register spread and the ECO's port pass,
-the release 1.2 run.
+the release 1.2 run. ``run19_closing.rst`` records run 19, the rebuild with
+the reset opening every gate and the idle gate's flops on a clock buffer of
+their own, and run 20, which took run 19's routed stages through new ECO
+passes to SIGNOFF PASS, the release 1.3 run.
 
-``route.png`` shows run 18: SRAMs in grey, cells in blue, M4 wires in
+``route.png`` shows run 20: SRAMs in grey, cells in blue, M4 wires in
 green and M5 in red.
 
 ``place.png`` shows run 6: SRAM obstructions in grey, cell outlines in

@@ -16,11 +16,14 @@ as the working tree. Against release 1.2 (run 18) it changes two things:
   and share a clock buffer of their own, fed from two levels above the
   enable flop's leaf.
 
-Run 20 takes run 19's databases up to routing (copied, with their stage
-stamps) and redoes the final stage, the ECOs, the hand-off and sign-off at
-commit ``32e3b4d``. Its ECOs have two new passes: a slew pass in
-``flow/eco.tcl`` and a setup pass in ``flow/eco_clock.tcl``, both made for
-run 19's misses.
+Run 20 takes run 19's databases up to routing (copied into a fresh clone,
+with their stage stamps, whose inputs are the same) and redoes the final
+stage, the ECOs and the hand-off at commit ``eea1d06``. Before its
+``signoff run`` the clone was brought to ``32e3b4d``, which changes only the
+pending list and runs/signoff.csv. Its ECOs have two new passes, a slew pass
+in ``flow/eco.tcl`` and a setup pass in ``flow/eco_clock.tcl``, both made for
+run 19's misses. A first start of the ECO stage was stopped before it wrote
+anything, to add the slew pass.
 
 Trials at the tree
 ------------------
@@ -32,15 +35,15 @@ branch net whose driver stood 98 um off (102 ps of clock slew at TT). We tried
 the flop's clock at the tree stage, on run 18's placement and then on run 19's
 own, reading the slack at SS after the tree's repair:
 
-============================================================  ===============  ===================
-flops' clock                                                  enable check     request into flop
-============================================================  ===============  ===================
-free leaf net, far from its driver (run 18, final)            +51 ps           +220 ps
-the gate's own clock net (run 18's placement, 4 threads)      not the worst    -102 ps
-own buffer, one level above the leaf (the same)               +1 ps            +214 ps
-own buffer, two levels above, path cells left behind (run 19) -48.3 ps         +292 ps
-the same with the path cells beside the gate (run 19)         -2.1 ps (est.)   +292 ps
-============================================================  ===============  ===================
+========================================================  ==============  =================
+flops' clock                                              enable check    request into flop
+========================================================  ==============  =================
+free leaf net, far from its driver (run 18, final)        +51 ps          +220 ps
+the gate's own clock net (run 18's placement, 4 threads)  not the worst   -102 ps
+own buffer, one level above the leaf (the same)           +1 ps           +214 ps
+own buffer, two levels above, path cells left (run 19)    -48.3 ps        +292 ps
+the same with the path cells beside the gate (run 19)     -2.1 ps (est.)  +292 ps
+========================================================  ==============  =================
 
 The fourth row's miss was the new reset path into the gate's enable. The scan
 mux, the OR and two buffers of the reset tree still stood where the flops and
@@ -115,15 +118,15 @@ tenth of a picosecond::
 The slew pin is the far end of a 200 um net from a BUFx5. In a session on run
 19's final database, with the flow's SPEF, swaps showed what each miss needs:
 
-===================================================================  ========  ========  ===========
-swaps to LVT                                                         setup     hold      port spread
-===================================================================  ========  ========  ===========
-none                                                                 -2.6 ps   -0.6 ps   40.0 ps
-launch leaf of the setup path                                        -1.7 ps   -0.6 ps
-the same and the capture leaf of the hold path                       -1.7 ps   +2.0 ps
-the same and the level above the launch leaf                         +0.6 ps   +2.0 ps   40.3 ps
-the slew pin's driver                                                slew 324.0 to 298.0 ps
-===================================================================  ========  ========  ===========
+==============================================  ======================  =======  ===========
+swaps to LVT                                    setup                   hold     port spread
+==============================================  ======================  =======  ===========
+none                                            -2.6 ps                 -0.6 ps  40.0 ps
+launch leaf of the setup path                   -1.7 ps                 -0.6 ps  40.1 ps
+the same and the capture leaf of the hold path  -1.7 ps                 +2.0 ps  not read
+the same and the level above the launch leaf    +0.6 ps                 +2.0 ps  40.3 ps
+the slew pin's driver (place6178)               slew 324.0 to 298.0 ps
+==============================================  ======================  =======  ===========
 
 So the setup ECO gained a slew pass (a data pin over 310 ps gets its driver
 to LVT), and the clock ECO a setup pass ahead of its hold pass: a path still
