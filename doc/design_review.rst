@@ -136,4 +136,4 @@ The plan was read against the requirements by reviewers who had no part in it, a
      - A core reset taken while the core is idle clears the registers behind the gates on the fourth ``clk`` edge after ``rst_n`` falls, not the third that the interface and the plan gave. No port shows it, and the 8-cycle minimum covers it.
      - minor
      - The four-state netlist run of run 18 showed that a port does show it at power-up: ``skip_tvalid`` is unknown at the third edge, since the writer's valid register is behind the gate and the gate's enable flop is unknown until the reset reaches it. The synchronized reset now also opens every gate directly (``core_enable = core_enable_early | rst``), so the registers behind the gates clear on the third edge, and the interface no longer gives an idle core one more edge.
-     - ``make netlist-checks`` (four-state reset run of the final netlist), which failed on run 18 and passed on run 19's placed netlist. The bench's ``resets`` run.
+     - ``make netlist-checks`` (four-state reset run of the final netlist), which failed on run 18 and passed on the final netlists of runs 19 and 20. The bench's ``resets`` run.

@@ -198,11 +198,11 @@ The first hand-off figures, made on run 12 and superseded (31.77 mV, 4.54% at fu
 Known limits
 ------------
 
-Sign-off passes on run 20 (30 checks passed, four not applicable). Every path meets setup and hold in both modes at SS, TT and FF (worst setup slack +1.3 ps at SS, worst hold slack +2.0 ps at FF), clock slew and the stream port skew pass at every corner, and the electrical checks pass. Clock slew is at most 45.4 ps at TT against the specification's 60 ps, and the stream port registers lie within 41.1 ps of the mean ``clk`` arrival at SS, 29.2 ps at TT and 24.5 ps at FF, against 44.4 ps (none of 550 over). Every figure that rests on the SRAMs' typical-only Liberty view is an estimate.
+Sign-off passes on run 20 (30 checks passed, four not applicable). Every path meets setup and hold in both modes at SS, TT and FF (worst setup slack +1.3 ps at SS, worst hold slack +2.0 ps at FF), and the clock and electrical checks pass. Clock slew is at most 45.4 ps at TT against the specification's 60 ps. The stream port registers lie within 41.1 ps of sign-off's mean ``clk`` arrival at SS, 29.2 ps at TT and 24.5 ps at FF, against 44.4 ps (none of 550 over). Every figure that rests on the SRAMs' typical-only Liberty view is an estimate.
 
-Of the project's own checks in run 20, OWN_CHECKS_READ The two misses below are those of run 18's probes. OWN_PROBES
+Of the project's own checks in run 20, the scan shift, ``make netlist-checks`` (the four-state reset runs, clock gating, threshold-voltage share and SRAM enables), the power ratios, the power sources and the first-beat sweep pass, and three miss. ``make clock-report`` puts the stream port registers from -36.3 to +38.3 ps of its mean ``clk`` arrival (605.8 ps) at SS, with 88 of 550 outside the plan's 30 ps, and from -16.2 to +23.3 ps at FF. Sign-off measures them against its own mean (593.9 ps at SS) and keeps them inside its 44.4 ps at every corner, as given above. The two probes miss as below, with the same figures as in run 18.
 
-- Latency probe. ``make latency-probe`` (seed 1, run 18) found a range 21 cycles after its closing read, against the 16-cycle limit, in 15 of 179 stall-free random row groups whose lanes cut rows at unrelated page boundaries. 21 stalled groups were left out. The tree passes one token a cycle, so a backlog builds up in the node queues before any lane queue fills.
-- Prune probe. ``make prune-probe`` took 335 cycles in run 18, against a limit under 300, for six lanes of 256 passing pages with 16-row pages every 20 rows in lanes 0 to 3 and touching 25-row and 15-row pages in lanes 4 and 5. Lanes 0 to 3 stall 56 cycles because the tree passes one token a cycle for the union of the lanes' page boundaries. The workload's layout takes 272 cycles, which is also sign-off's bench figure in run 20. The interface specification states when lanes stall.
+- Latency probe. ``make latency-probe`` (seed 1, runs 18 and 20) found a range 21 cycles after its closing read, against the 16-cycle limit, in 15 of 179 stall-free random row groups whose lanes cut rows at unrelated page boundaries. 21 stalled groups were left out. The tree passes one token a cycle, so a backlog builds up in the node queues before any lane queue fills.
+- Prune probe. ``make prune-probe`` took 335 cycles in runs 18 and 20, against a limit under 300, for six lanes of 256 passing pages with 16-row pages every 20 rows in lanes 0 to 3 and touching 25-row and 15-row pages in lanes 4 and 5. Lanes 0 to 3 stall 56 cycles because the tree passes one token a cycle for the union of the lanes' page boundaries. The workload's layout takes 272 cycles, which is also sign-off's bench figure in run 20. The interface specification states when lanes stall.
 
-Idle power is 5.2% of full load and two-column power 42.0% of six-column in run 20's hand-off power report (estimates), against 15% and 45%. Run 20's hand-off IR report gives 2.18% on ``VDD`` and 2.46% on ``VSS`` at 1.25 times full load, taking full load over the workload's steady window (67.5 mW with 39 mW of SRAM full-rate figures added to their Liberty power), against a limit under 3%. Sign-off averages the whole workload run (53.1 mW) and gives 1.67% at full load against 2.4%. All of these figures are estimates.
+Idle power is 5.2% of full load and two-column power 42.0% of six-column in run 20's ``make power-ratios`` (estimates), against 15% and 45%. Run 20's hand-off IR report gives 2.18% on ``VDD`` and 2.46% on ``VSS`` at 1.25 times full load, taking full load over the workload's steady window (67.5 mW with 39 mW of SRAM full-rate figures added to their Liberty power), against a limit under 3%. Sign-off averages the whole workload run (53.1 mW) and gives 1.67% at full load against 2.4%. All of these figures are estimates.

@@ -154,7 +154,7 @@ leaf buffers                           within 10 um of the centre of their flops
 layers and rules                       estimated on M5; the root nets get the builder's double spacing
 =====================================  ==========================================================
 
-``make clock-report`` prints the insertion delay and skew at SS and FF, one corner a session, and fails on a port register outside the 30 ps. In run 20 the clock pins switch in at most 45.4 ps at TT, and the registers lie 541.9 to 702.1 ps below the pin at SS. The port registers miss the 30 ps there (CLOCKREP at SS), while sign-off's 44.4 ps holds at every corner (signoff/pending).
+``make clock-report`` prints the insertion delay and skew at SS and FF, one corner a session, and fails on a port register outside the 30 ps. In run 20 the clock pins switch in at most 45.4 ps at TT, and the registers lie 541.9 to 702.1 ps below the pin at SS. The port registers miss the 30 ps there (-36.3 to +38.3 ps at SS), while sign-off's 44.4 ps holds at every corner (signoff/pending).
 
 The tree is balanced across gated and free branches, and the port registers of both streams stay within 30 ps of the mean clock arrival. The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of the flops that feed them, so their clock pins are taken off before the tree is built and hung afterwards on their lane's tree, at the level of the branch net above the leaf nearest the pin (``flow/post_cts_hang.tcl``). Each SRAM has a clock buffer of its own, placed by that branch's driver and fed from the net above it, because a macro's clock pin (25 fF) and its wire on the branch net itself slowed every leaf below it (run 11 missed the clock slew limit and hold there). A stream port register more than 25 ps early at SS then gets a clock buffer of its own (``flow/port_skew.tcl``). For one more than 25 ps late, its leaf buffer is fed from the net one level higher, which takes one buffer's delay off the whole leaf. A raised leaf whose port registers then come out early goes back, and the registers that were late on it get a buffer of their own fed from the leaf's input net. A buffer of its own for every late register instead loaded one writer branch with 175 buffers (142 ps of slew, run 16). The timing repair that follows must leave the tree as built, so every clock net driver is ``dont_touch`` while it runs (``flow/clock_cells.tcl``). In run 17 the repair swapped five trunk buffers to LVT after the port step, which moved the mean arrival 34 ps and left the port registers up to 53 ps from it.
 

@@ -143,14 +143,70 @@ did this::
 Sign-off
 --------
 
-RUN20_SIGNOFF
+Run 19's ``signoff run`` gave ``SIGNOFF FAIL giant_pip (not signed off): 26
+passed; failed: slack, clocks, electrical, record``. Slack and electrical are
+the three misses above. Clocks failed only on its pending row, which run 18's
+clock slew miss had left and which nothing failed under any more. The record
+check failed on the exceptions' reach, 2,130 endpoints against 2,128 recorded
+in run 18, because the reset's maximum delay from ``rst_n`` now also reaches
+the idle gate's enable through the OR in scan mode. ``signoff run --record``
+on run 19's database, with the pending list rewritten, then gave SIGNOFF OPEN
+(27 passed, open slack and electrical) and wrote runs/signoff.csv.
+
+Run 20's ``signoff run`` gave ``SIGNOFF PASS giant_pip: 30 passed; not
+applicable: frozen, antenna, rebuilt, levels``, with its record check passing
+against run 19's figures.
+
+=========================  ==============================================  ========================
+check                      run 20                                          run 18
+=========================  ==============================================  ========================
+setup at SS                +1.3 ps (``skip_tready`` to a writer register)  +6.3 ps
+hold at FF                 +2.0 ps                                         +2.4 ps
+hold at SS / TT            +13.6 / +7.3 ps                                 +14.4 / +7.9 ps
+clock slew at TT           45.4 ps                                         102.2 ps at 1 pin (miss)
+port skew at SS / TT / FF  41.1 / 29.2 / 24.5 ps (limit 44.4)              21.6 / 19.4 / 22.7 ps
+IR drop at full load       VDD 1.44%, VSS 1.67% (limit 2.4%, estimates)    VDD 1.20%, VSS 1.91%
+power, workload            53.09 mW (estimate)                             53.07 mW
+placed cells, utilization  61,346, 55.6%                                   61,306, 55.6%
+DRC, LVS, routing          clean                                           clean
+mutants, coverage          28 of 30, 100% lines and branches               the same
+=========================  ==============================================  ========================
+
+Run 19's clock check had the same slew and port skew (40.8 ps at SS).
 
 Own checks
 ----------
 
-RUN20_OWN
+==================  ======  ==============================================================
+check               run 20  figure
+==================  ======  ==============================================================
+scan-shift          pass    16 chains, 1,856 shift cycles at 100 MHz
+netlist-checks      pass    ``skip_tvalid`` low from the third edge of a power-up reset
+power-ratios        pass    idle 5.2%, two-column 42.0% (estimates)
+clock-report        fail    port registers -36.3 to +38.3 ps at SS, 88 of 550 over 30 ps
+power-sources       pass    30 VDD and 27 VSS points on the wires
+first-beat          pass
+latency-probe       fail    21 cycles, 15 of 179 stall-free row groups over 16
+prune-probe         fail    335 cycles
+==================  ======  ==============================================================
+
+Run 19's own checks gave the same results, with the same figures. The
+four-state run passed on the netlist as on the RTL, and gating (97.8%), SLVT
+(0%) and the SRAM enables pass. The hand-off IR report reads 2.18% on VDD and
+2.46% on VSS at 1.25 times full load (estimates), against run 18's 2.95%.
+
+The clock report's miss is the plan's own 30 ps, not sign-off's 44.4 ps. After
+the tree the port step left the loader's control registers on buffers of their
+own, and the routed tree put them up to 38 ps late and some loader data
+registers 36 ps early. The ECO's port pass took back its second round, which
+would have cost 11 ps of setup.
 
 Left open
 ---------
 
-RUN20_OPEN
+- The closing run is not a rebuild from a fresh clone: run 20 took run 19's
+  databases up to routing, and a clean ``make signoff`` of the release commit
+  has not been run.
+- The stream port registers against the plan's 30 ps at SS (clock report).
+- The latency and prune-time probes, which the merge tree sets.
+- Setup (+1.3 ps) and hold (+2.0 ps) margins are thin.
