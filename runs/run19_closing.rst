@@ -155,7 +155,9 @@ on run 19's database, with the pending list rewritten, then gave SIGNOFF OPEN
 
 Run 20's ``signoff run`` gave ``SIGNOFF PASS giant_pip: 30 passed; not
 applicable: frozen, antenna, rebuilt, levels``, with its record check passing
-against run 19's figures.
+against run 19's figures. ``signoff run --record`` on run 20's database then
+gave SIGNOFF PASS again (29 passed, the record check not applicable in that
+run) and wrote runs/signoff.csv.
 
 =========================  ==============================================  ========================
 check                      run 20                                          run 18
