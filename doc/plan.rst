@@ -144,8 +144,8 @@ item                                   plan
 =====================================  ==========================================================
 gate levels                            two, the idle gate on ``clk`` at the root and every other gate on ``clk_core``
 ungated flops                          configuration block, register port, synchronizers, ``wake``, ``idx_tready``, ``core_enable_early``
-insertion delay to registers at SS     under 700 ps, mean about 615 ps (run 18)
-skew over registers                    about 140 ps at SS (run 18), set by the gates' own trees
+insertion delay to registers at SS     under 700 ps, mean about 615 ps (run 18; run 20: 702 ps, mean 606 ps)
+skew over registers                    about 140 ps at SS (run 18; run 20: 160 ps), set by the gates' own trees
 stream port registers                  within 30 ps of the mean arrival at SS (interface budget)
 clock pin slew                         60 ps at TT (sign-off), built for 70 ps at SS
 buffers                                BUFx4, BUFx8 and BUFx12, RVT, clusters of 20 flops within 40 um
