@@ -8,7 +8,7 @@ SCAN_SIM     ?= icarus
 SCAN_BUILD    = build/scan
 SCAN_OPENROAD = openroad -exit -no_init -threads 2
 
-.PHONY: scan-chains scan-netlist scan-shift scan-test
+.PHONY: scan-chains scan-netlist scan-shift scan-test scan-gate-test
 
 # Description of the chains in SCAN_ODB (ODB=...)
 scan-chains:
@@ -56,4 +56,25 @@ scan-test: scan-chains
 	  echo "scan_shift.py refused the swapped chains, as it should"; \
 	else \
 	  echo "scan_shift.py did not refuse the swapped chains"; exit 1; \
+	fi
+
+# The shift check must refuse the netlist with the test enable of lane 0's lane gate
+# inverted: the gate then follows its functional enable in shift and the lane's
+# flops miss edges. In functional mode that gate only stays open, which the bench
+# at the ports can't see.
+SCAN_GATE_BAD = $(SCAN_BUILD)/lane_gate_se_inverted
+
+scan-gate-test: scan-chains
+	mkdir -p $(SCAN_GATE_BAD)
+	SCAN_ODB=$(SCAN_ODB) BAD_NETLIST=$(SCAN_GATE_BAD)/bad.v \
+	  $(SCAN_OPENROAD) tests/cases/lane_gate_se_inverted.tcl > $(SCAN_GATE_BAD)/make_bad.log 2>&1 \
+	  || { tail -5 $(SCAN_GATE_BAD)/make_bad.log; exit 1; }
+	grep '^inverted SE' $(SCAN_GATE_BAD)/make_bad.log
+	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_GATE_BAD)/bad.v --chains $(SCAN_CHAINS) \
+	  --out $(SCAN_GATE_BAD)/shift --simulator $(SCAN_SIM) > $(SCAN_GATE_BAD)/scan_shift.log 2>&1; \
+	grep -e 'FAIL' $(SCAN_GATE_BAD)/scan_shift.log; \
+	if grep -q '^SCAN SHIFT FAIL: [1-9][0-9]* of 16 chains' $(SCAN_GATE_BAD)/scan_shift.log; then \
+	  echo "scan_shift.py refused the inverted lane gate test enable, as it should"; \
+	else \
+	  echo "scan_shift.py did not refuse the inverted lane gate test enable"; exit 1; \
 	fi

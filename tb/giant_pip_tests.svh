@@ -751,13 +751,16 @@
     join
     if (!aborted)
       fail("configuration write completed while a skip list was held");
+    // The loader holds for the uncommitted write, but the accepted row group still
+    // drains to its end once skip_tready rises, with no register access meanwhile.
+    skip_hold_low = 0;
+    wait_idle(4000);
     reg_check_shadow(lane_addr(1, OFFSET_A_LO));
     reg_check(ADDR_COMMIT, 1);
-    reg_check(ADDR_STATUS, 32'b0_1100, 32'b1_1101);
+    reg_check(ADDR_STATUS, 32'b0_1000, 32'b1_1101);
     commit();
     reg_check(ADDR_COMMIT, 0);
-    reg_check(ADDR_STATUS, 32'b0_0100, 32'b1_1101);
-    skip_hold_low = 0;
+    reg_check(ADDR_STATUS, 32'b0_0000, 32'b1_1101);
     wait_idle();
     reg_check_shadow(ADDR_TREE);
     run_group(stimulus::random_group(10));
