@@ -85,8 +85,10 @@ proc hold_ps {} {
 # three rounds, the clock driver one level higher than in the round before, on
 # the path of every port register more than 20 ps late, goes to LVT. A round's
 # swaps on the path of a port register that comes out more than 20 ps early are
-# taken back, and so is a round that costs setup. The 20 ps keep room under the
-# plan's 30 ps and sign-off's 44.4 ps.
+# taken back. When a round costs setup, each of its swaps is tried by itself and
+# only those that cost setup go back (run 20 took back a whole round for the
+# writer branch alone, and with it the loader branch that was late). The 20 ps
+# keep room under the plan's 30 ps and sign-off's 44.4 ps.
 proc upper_driver {inst} {
   set input [$inst findITerm A]
   if {$input eq "NULL" || [$input getNet] eq "NULL"} {
@@ -210,13 +212,24 @@ if {$pass ne "typ"} {
     }
     set setup_after [setup_ps]
     if {$setup_after < 0 && $setup_after < $setup_before} {
+      puts [format "round %d: setup would be %.1f ps, each swap judged by itself" $round $setup_after]
       dict for {name entry} $swapped {
         lassign $entry inst master
         $inst swapMaster $master
       }
-      puts [format "round %d: %d swaps taken back, setup would be %.1f ps" $round \
-        [dict size $swapped] $setup_after]
-      break
+      set kept [dict create]
+      dict for {name entry} $swapped {
+        lassign $entry inst master
+        $inst swapMaster [lvt_twin $inst]
+        set setup [setup_ps]
+        if {$setup < 0 && $setup < $setup_before} {
+          $inst swapMaster $master
+          puts [format "  %s taken back, setup would be %.1f ps" $name $setup]
+        } else {
+          dict set kept $name $entry
+        }
+      }
+      set swapped $kept
     }
     incr port_swaps [dict size $swapped]
     puts [format "round %d: %d clock drivers to LVT, %d taken back for early port registers" \

@@ -71,6 +71,61 @@ if {[dict size $port_registers] == 0} {
   utl::error FLW 950 "no stream port registers found"
 }
 
+# Slow branches above late port registers
+# A branch buffer that drives many loads over a long span switches its leaves
+# slowly, and every register below it comes out late (run 20: a BUFx8 with 17
+# loads over 122 um left 98 ps of slew at SS and 178 registers late). Such a
+# buffer on a late port register's path goes up to BUFx12, before the rounds
+# and again after them, since the rounds' own buffers load that net too (67 ps
+# before them, 98 ps after, on run 21's placement).
+set slow_branch_slew 70.0
+set up_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+proc clock_path_up {inst} {
+  set path {}
+  set input [$inst findITerm CLK]
+  while {$input ne "NULL" && [$input getNet] ne "NULL" && [llength $path] < 30} {
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    lappend path $driver
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+  }
+  return $path
+}
+
+proc upsize_slow_branches {port_registers target slow_branch_slew up_master} {
+  set arrivals [clk_arrivals]
+  set total 0.0
+  dict for {name arrival} $arrivals {
+    set total [expr {$total + $arrival}]
+  }
+  set mean [expr {$total / [dict size $arrivals]}]
+  set upsized [dict create]
+  foreach name [dict keys $port_registers] {
+    if {[dict get $arrivals $name] - $mean <= $target} continue
+    foreach driver [clock_path_up [dict get $port_registers $name]] {
+      set master [[$driver getMaster] getName]
+      if {![regexp {^BUFx(8|10)_ASAP7_75t_R$} $master]} continue
+      if {[dict exists $upsized [$driver getName]]} continue
+      set slew [get_property [get_pins [$driver getName]/Y] slew_max]
+      dict set upsized [$driver getName] 1
+      if {$slew <= $slow_branch_slew} continue
+      $driver swapMaster $up_master
+      utl::report [format "branch %s (%s, %.1f ps slew) above late port register %s to BUFx12" \
+        [$driver getName] $master $slew $name]
+    }
+  }
+  estimate_parasitics -placement
+}
+upsize_slow_branches $port_registers $target $slow_branch_slew $up_master
+
 # Up to three rounds of changes
 set index 0
 set added 0
@@ -226,5 +281,96 @@ for {set round 1} {$round <= $last_round} {incr round} {
     incr added
   }
   estimate_parasitics -placement
+}
+
+upsize_slow_branches $port_registers $target $slow_branch_slew $up_master
+
+# Gated branches of port registers alone
+# Such a branch is short and lightly loaded, and its extracted wires come out
+# faster against the mean than the placement estimate shows (run 20: the
+# loader's write registers went from -23.6 ps at the tree to -36.3 ps routed).
+# When its earliest register is more than half the target early, its root
+# buffer below the gate is cut to BUFx4, which delays the branch by about
+# 18 ps and still drives the root's few loads at under 40 ps of slew at SS.
+set arrivals [clk_arrivals]
+set total 0.0
+dict for {name arrival} $arrivals {
+  set total [expr {$total + $arrival}]
+}
+set mean [expr {$total / [dict size $arrivals]}]
+set root_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+proc dummy_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+set port_insts [dict create]
+foreach inst [dict values $port_registers] {
+  dict set port_insts [$inst getName] 1
+}
+set roots [dict create]
+foreach name [dict keys $port_registers] {
+  if {[dict get $arrivals $name] - $mean >= -$target / 2.0} continue
+  set below ""
+  foreach driver [clock_path_up [dict get $port_registers $name]] {
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      if {$below ne ""} {
+        dict set roots [$below getName] [list $below $driver]
+      }
+      break
+    }
+    set below $driver
+  }
+}
+dict for {root_name entry} $roots {
+  lassign $entry root gate
+  set sinks 0
+  set others 0
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match HB* $master]} {
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      } elseif {[dict exists $port_insts [$inst getName]]} {
+        incr sinks
+      } elseif {[dummy_load $inst]} {
+        continue
+      } else {
+        incr others
+      }
+    }
+  }
+  set master [[$root getMaster] getName]
+  if {$others > 0 || ![regexp {^BUFx(5|6f|8|10|12|12f|16f|24)_ASAP7_75t_R$} $master]} {
+    utl::report "root $root_name below [$gate getName] ($master) kept: $sinks port registers, $others other sinks"
+    continue
+  }
+  $root swapMaster $root_master
+  utl::report "root $root_name below [$gate getName] ($master, $sinks port registers alone) to BUFx4"
+}
+if {[dict size $roots] > 0} {
+  estimate_parasitics -placement
+  set arrivals [clk_arrivals]
+  set total 0.0
+  dict for {name arrival} $arrivals {
+    set total [expr {$total + $arrival}]
+  }
+  set mean [expr {$total / [dict size $arrivals]}]
+  set offsets {}
+  foreach name [dict keys $port_registers] {
+    lappend offsets [expr {[dict get $arrivals $name] - $mean}]
+  }
+  utl::report [format "port skew after the branch roots: mean %.1f ps, %.1f to %.1f ps" $mean \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 }
 utl::report "port skew: $added clock buffers added"
