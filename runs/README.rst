@@ -43,8 +43,8 @@ stop after the tree (propagated clocks, placement parasitics), as does
 run 13, whose row is its variant ``rootgate3`` with the flow's own figures, and run 15, stopped in global route; run 8 was
 stopped in repair and shows its figures before repair, as does run 10, and
 run 9's overflow is that of a trial global route of its tree. Run 16's row is its variant ``rootgate5`` at global route, with the flow's own
-figures. Runs 11, 12, 14,
-17 to 20 are routed, and their figures are sign-off's, with extracted parasitics,
+figures, as is run 22's, a trial from run 21's placement. Runs 11, 12, 14,
+17 to 21 are routed, and their figures are sign-off's, with extracted parasitics,
 after the ECOs; its DRC count is the router's and the deck's markers outside
 the rules that stock blocks break. Overflow is otherwise the
 global placer's final density overflow and the share of tiles over capacity
@@ -73,6 +73,8 @@ Run  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow      DRC  Cell area (um2
 18   sign-off   +6.3      0.0       +2.4       0 / 0         0    9,600 + 12,640
 19   sign-off   -2.6      -2.6      -0.6       0 / 0         0    9,608 + 12,640
 20   sign-off   +1.3      0.0       +2.0       0 / 0         0    9,608 + 12,640
+21   sign-off   +1.3      0.0       +2.0       0 / 0         0    9,608 + 12,640
+22   route      -22.7     -77.4     n/a        0 / 0         n/a  n/a
 ===  =========  ========  ========  =========  ============  ===  ===============
 
 The cell area is standard cells without taps, then the SRAMs. Runs 1 to 3
@@ -150,9 +152,13 @@ gate, the cause of run 17's port register spread and the ECO's port pass,
 the release 1.2 run. ``run19_closing.rst`` records run 19, the rebuild with
 the reset opening every gate and the idle gate's flops on a clock buffer of
 their own, and run 20, which took run 19's routed stages through new ECO
-passes to SIGNOFF PASS, the release 1.3 run.
+passes to SIGNOFF PASS, the release 1.3 run. ``run21_clean_rebuild.rst``
+records the clean rebuild of release 1.3 from a fresh clone, which repeated
+runs 19 and 20 line for line, and ``run22_port_trial.rst`` the cause of the
+stream port registers' spread and a trial of the port step's fix on run
+21's placement.
 
-``route.png`` shows run 20: SRAMs in grey, cells in blue, M4 wires in
+``route.png`` shows run 20, which run 21 repeated: SRAMs in grey, cells in blue, M4 wires in
 green and M5 in red.
 
 ``place.png`` shows run 6: SRAM obstructions in grey, cell outlines in
