@@ -43,8 +43,8 @@ stop after the tree (propagated clocks, placement parasitics), as does
 run 13, whose row is its variant ``rootgate3`` with the flow's own figures, and run 15, stopped in global route; run 8 was
 stopped in repair and shows its figures before repair, as does run 10, and
 run 9's overflow is that of a trial global route of its tree. Run 16's row is its variant ``rootgate5`` at global route, with the flow's own
-figures, as is run 22's, a trial from run 21's placement. Runs 11, 12, 14,
-17 to 21 are routed, and their figures are sign-off's, with extracted parasitics,
+figures. Runs 11, 12, 14 and 17 to 22 are routed (run 22 is a trial from
+run 21's placement), and their figures are sign-off's, with extracted parasitics,
 after the ECOs; its DRC count is the router's and the deck's markers outside
 the rules that stock blocks break. Overflow is otherwise the
 global placer's final density overflow and the share of tiles over capacity
@@ -74,7 +74,7 @@ Run  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow      DRC  Cell area (um2
 19   sign-off   -2.6      -2.6      -0.6       0 / 0         0    9,608 + 12,640
 20   sign-off   +1.3      0.0       +2.0       0 / 0         0    9,608 + 12,640
 21   sign-off   +1.3      0.0       +2.0       0 / 0         0    9,608 + 12,640
-22   route      -22.7     -77.4     n/a        0 / 0         n/a  n/a
+22   sign-off   +5.1      0.0       +2.2       0 / 0         0    9,609 + 12,640
 ===  =========  ========  ========  =========  ============  ===  ===============
 
 The cell area is standard cells without taps, then the SRAMs. Runs 1 to 3

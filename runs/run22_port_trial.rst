@@ -110,12 +110,63 @@ on leaf 42. They are the ECO port pass's to move, which on run 20's wires
 took them to about +21 ps with two LVT swaps. Setup and the hold buffer count
 at the tree move with the repair's path, and are not read as gains of the fix.
 
+Routed and ECO
+--------------
+
+Detailed routing took 2 h 24 min at seven threads (26.7 GB peak) and left no
+violations. The final stage and the ECOs of ``cee4ecc`` then ran by hand on
+its database (``do-finish`` and the three ECO passes as ``make eco`` calls
+them). The setup ECO needed fewer swaps than run 21's, and the port pass kept
+every round::
+
+  after: worst setup slack 5.1 ps, TNS 0.0 ps, 167 cells swapped
+  port registers at SS, round 1: mean 637.7 ps, -30.8 to 42.9 ps, 98 late, 151 early
+  round 1: 15 clock drivers to LVT, 0 taken back for early port registers
+  round 2: 3 clock drivers to LVT, 0 taken back for early port registers
+  round 3: 1 clock drivers to LVT, 0 taken back for early port registers
+  port registers at SS, round 4: mean 636.7 ps, -29.9 to 19.5 ps, 0 late, 122 early
+  after: 2 clock drivers to LVT, worst setup 5.1 ps, worst hold 2.2 ps
+
+(The ECO reads offsets with the SDC's 5% derates on.) ``make clock-report``
+on the final database then passed at both corners:
+
+=======================================  ======================  ======================
+figure (``make clock-report``)           run 21                  run 22
+=======================================  ======================  ======================
+port registers at SS                     -36.3 to +38.3 ps       -28.5 to +18.5 ps
+outside 30 ps at SS                      88 of 550               0
+port registers at FF                     -16.2 to +23.3 ps       -14.0 to +16.9 ps
+clk insertion delay at SS                541.9 to 702.1 ps       546.5 to 685.6 ps
+clk skew at SS / FF                      160.3 / 85.9 ps         139.1 / 79.5 ps
+setup at SS after the ECOs (ECO's STA)   +0.4 ps                 +5.1 ps
+hold after the ECOs (ECO's STA, FF)      +2.0 ps                 +2.2 ps
+clock pins over 55 ps at TT              0                       0
+=======================================  ======================  ======================
+
+``signoff run`` on run 22's final database (GDS from ORFS's ``do-gds``,
+synthesis netlist of run 21, in a worktree of ``cee4ecc``) gave ``SIGNOFF
+PASS giant_pip: 30 passed; not applicable: frozen, antenna, rebuilt,
+levels``:
+
+=========================  ===========================  ===========================
+check                      run 21                       run 22
+=========================  ===========================  ===========================
+setup at SS                +1.3 ps                      +5.1 ps
+hold at FF / SS            +2.0 / +13.6 ps              +2.2 / +3.9 ps
+clock slew at TT           45.4 ps                      44.3 ps
+port skew at SS / TT / FF  41.1 / 29.2 / 24.5 ps        28.5 / 19.1 / 17.0 ps
+IR drop, power             1.67%, 53.09 mW (estimates)  1.69%, 53.10 mW (estimates)
+placed cells               61,346                       61,366
+DRC, LVS, routing          clean                        clean
+=========================  ===========================  ===========================
+
+The own checks other than the clock report were not run on run 22.
+
 Not yet run
 -----------
 
-Run 22's routed stages, its ECOs and sign-off had not finished when this
-record was written. The early side is expected at about -27 ps on the routed
-wires (``u_loader.wr_hit[4]`` on an ordinary leaf), so it keeps only about
-3 ps under the 30 ps. Clock slew at TT and sign-off's port skew were not read
-on the trial. A clean ``make signoff`` of a commit with the fix has not been
+Run 22 is not a rebuild: its tree started from run 21's placed database, and
+its final stage and ECOs ran outside ``make``. The early side keeps only
+1.5 ps under the 30 ps (``u_loader.wr_hit[4]`` and the write registers near
+-28 ps at SS). A clean ``make signoff`` of a commit with the fix has not been
 run.
