@@ -167,6 +167,7 @@ Not yet run
 
 Run 22 is not a rebuild: its tree started from run 21's placed database, and
 its final stage and ECOs ran outside ``make``. The early side keeps only
-1.5 ps under the 30 ps (``u_loader.wr_hit[4]`` and the write registers near
--28 ps at SS). A clean ``make signoff`` of a commit with the fix has not been
+1.5 ps under the 30 ps: the loader's write registers came out at -28.5 ps at
+SS on the routed wires (``wr_info[7]`` earliest), where the what-if on run
+20's wires gave -27.1 ps. A clean ``make signoff`` of a commit with the fix has not been
 run.
