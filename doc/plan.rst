@@ -144,8 +144,8 @@ item                                   plan
 =====================================  ==========================================================
 gate levels                            two, the idle gate on ``clk`` at the root and every other gate on ``clk_core``
 ungated flops                          configuration block, register port, synchronizers, ``wake``, ``idx_tready``, ``core_enable_early``
-insertion delay to registers at SS     under 700 ps, mean about 615 ps (run 18; run 20: 702 ps, mean 606 ps)
-skew over registers                    about 140 ps at SS (run 18; run 20: 160 ps), set by the gates' own trees
+insertion delay to registers at SS     under 700 ps, mean about 615 ps (run 18; run 23: 686 ps, mean 606 ps)
+skew over registers                    about 140 ps at SS (run 18; run 23: 139 ps), set by the gates' own trees
 stream port registers                  within 30 ps of the mean arrival at SS (interface budget)
 clock pin slew                         60 ps at TT (sign-off), built for 70 ps at SS
 buffers                                BUFx4, BUFx8 and BUFx12, RVT, clusters of 20 flops within 40 um
@@ -154,7 +154,7 @@ leaf buffers                           within 10 um of the centre of their flops
 layers and rules                       estimated on M5; the root nets get the builder's double spacing
 =====================================  ==========================================================
 
-``make clock-report`` prints the insertion delay and skew at SS and FF, one corner a session, and fails on a port register outside the 30 ps. In runs 20 and 21 the clock pins switch in at most 45.4 ps at TT, and the registers lie 541.9 to 702.1 ps below the pin at SS. The port registers miss the 30 ps there (-36.3 to +38.3 ps at SS), while sign-off's 44.4 ps holds at every corner (signoff/pending).
+``make clock-report`` prints the insertion delay and skew at SS and FF, one corner a session, and fails on a port register outside the 30 ps. In run 23 the clock pins switch in at most 44.3 ps at TT, and the registers lie 546.5 to 685.6 ps below the pin at SS. The port registers lie from -28.5 to +18.5 ps of the mean at SS and from -14.0 to +16.9 ps at FF, inside the 30 ps (runs 20 and 21, before the port step's branch fix below, had -36.3 to +38.3 ps at SS).
 
 The tree is balanced across gated and free branches, and the port registers of both streams stay within 30 ps of the mean clock arrival. The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of the flops that feed them, so their clock pins are taken off before the tree is built and hung afterwards on their lane's tree, at the level of the branch net above the leaf nearest the pin (``flow/post_cts_hang.tcl``). Each SRAM has a clock buffer of its own, placed by that branch's driver and fed from the net above it, because a macro's clock pin (25 fF) and its wire on the branch net itself slowed every leaf below it (run 11 missed the clock slew limit and hold there). A stream port register more than 25 ps early at SS then gets a clock buffer of its own (``flow/port_skew.tcl``). For one more than 25 ps late, its leaf buffer is fed from the net one level higher, which takes one buffer's delay off the whole leaf. A raised leaf whose port registers then come out early goes back, and the registers that were late on it get a buffer of their own fed from the leaf's input net. A buffer of its own for every late register instead loaded one writer branch with 175 buffers (142 ps of slew, run 16). A branch buffer (BUFx8 or BUFx10) on a late port register's path that switches slower than 70 ps at SS goes up to BUFx12, before the rounds and again after them, since the rounds' own buffers load its net too (run 21's placement: 67 ps before the rounds, 98 ps after, with 178 registers late below it). The loader's write registers are the only registers behind the beat gate, on a short and lightly loaded branch that the extracted wires make about 12 ps faster against the mean than the placement estimate shows (run 20: -23.6 ps at the tree, -36.3 ps routed). So when a gated branch holds port registers alone and its earliest one is more than half the 25 ps early, its root buffer is cut to BUFx4 (run 22: the write registers at -9.1 ps at the tree). The timing repair that follows must leave the tree as built, so every clock net driver is ``dont_touch`` while it runs (``flow/clock_cells.tcl``). In run 17 the repair swapped five trunk buffers to LVT after the port step, which moved the mean arrival 34 ps and left the port registers up to 53 ps from it.
 
