@@ -59,9 +59,26 @@ DRC, LVS, routing          clean                                     clean
 mutants, coverage          29 of 30, 100% lines and branches         28 of 30, 100%
 =========================  ========================================  ======================
 
-Every figure equals trial run 22's. The surviving mutant is a lane gate's test
-enable inverted, which only holds that gate open in functional mode;
-``make scan-gate-test`` shows the scan shift simulation refusing it.
+Every figure equals trial run 22's. By what they drive
+(``scripts/hold_buffers.tcl``), the hold buffers are:
+
+==============  ==================  ====================
+class           after the tree      final database
+==============  ==================  ====================
+scan inputs     1,117               1,175
+SRAM inputs     5,507               5,517
+gate enables    0                   0
+flop data       1,341               1,407
+other, mixed    385 + 219           400 + 224
+total           8,569               8,723
+==============  ==================  ====================
+
+The tree repair's log counts 4,514 insertions against the 8,569 cells named
+``hold<N>`` after the tree, the same kind of gap as in runs 17 to 21.
+
+The surviving mutant is a lane gate's test enable inverted, which only holds
+that gate open in functional mode. ``make scan-gate-test`` shows the scan
+shift simulation refusing it.
 
 Worst setup path at SS, from a term evaluator's register behind its own gate
 to the lane's token register (``signoff`` timing report, func mode)::
