@@ -1,9 +1,11 @@
 // Register file, commit and hold, counters and the configuration bus
 //
 // We synchronize the register port's request and sample its fields once into the access
-// registers. A configuration write sets HOLD at once and is performed only when the loader is
-// quiet, while reads, COMMIT and counter writes are performed at once. A lane window access
-// runs three cycles on the configuration bus and takes the lane's word at a fixed time.
+// registers. A configuration write sets HOLD at once and waits for the loader to be quiet,
+// other accesses are performed at once, and a lane window access runs three cycles on the
+// configuration bus. The handshake and the configuration registers have no reset. The
+// handshake clears when the request falls, so a core reset never makes the core repeat an
+// access whose acknowledge is already crossing into reg_clk.
 module pip_config #(
     parameter LANES = 6
 ) (
@@ -52,7 +54,7 @@ module pip_config #(
 
     pip_sync u_req_sync (
         .clk   (clk),
-        .clear (rst),
+        .clear (1'b0),
         .d     (req_held),
         .q     (request)
     );
@@ -71,7 +73,7 @@ module pip_config #(
     // Access sequencing
     wire busy = |lane_step;
     wire start = request & ~pending & ~busy & ~ack_level;
-    wire perform = pending & request & (~config_write | quiet);
+    wire perform = pending & request & ~rst & (~config_write | quiet);
     wire lane_done = lane_step[2];
     wire done = perform & ~lane_access | lane_done;
     wire waiting = pending & config_write;
@@ -82,9 +84,7 @@ module pip_config #(
     assign loader_hold = hold | waiting;
 
     always @(posedge clk) begin
-        if (rst)
-            pending <= 1'b0;
-        else if (start)
+        if (start)
             pending <= 1'b1;
         else if (perform | ~request)
             pending <= 1'b0;
@@ -100,18 +100,14 @@ module pip_config #(
         end
     end
 
+    // A lane step under way when a core reset arrives runs to its end, because the
+    // lane's window registers have no reset either.
     always @(posedge clk) begin
-        if (rst)
-            lane_step <= 3'b0;
-        else
-            lane_step <= {lane_step[1:0], perform & lane_access};
+        lane_step <= {lane_step[1:0], perform & lane_access};
     end
 
     always @(posedge clk) begin
-        if (rst)
-            ack_level <= 1'b0;
-        else
-            ack_level <= request & (ack_level | done);
+        ack_level <= request & (ack_level | done);
     end
 
     // Hold and configuration registers
@@ -125,16 +121,12 @@ module pip_config #(
     end
 
     always @(posedge clk) begin
-        if (rst)
-            enable <= {LANES{1'b0}};
-        else if (write_performed & (access_addr == 10'h002))
+        if (write_performed & (access_addr == 10'h002))
             enable <= access_wdata[LANES-1:0];
     end
 
     always @(posedge clk) begin
-        if (rst)
-            tree <= {2*LANES-2{1'b0}};
-        else if (write_performed & (access_addr == 10'h003))
+        if (write_performed & (access_addr == 10'h003))
             tree <= access_wdata[2*LANES-3:0];
     end
 

@@ -244,11 +244,9 @@ module pip_lane #(
     );
 
     // Configuration bus, registered and then served a cycle later
+    // No reset, so that a window access under way finishes through a core reset
     always @(posedge lane_clk) begin
-        if (rst)
-            bus_valid <= 1'b0;
-        else
-            bus_valid <= cfg_valid & cfg_select;
+        bus_valid <= cfg_valid & cfg_select;
     end
 
     always @(posedge lane_clk) begin
@@ -260,13 +258,9 @@ module pip_lane #(
     wire bus_write = bus_valid & bus_we;
 
     // Window registers
-    integer i;
+    // Like the constants, these keep their values over a core reset
     always @(posedge lane_clk) begin
-        if (rst) begin
-            combine_or <= 1'b0;
-            for (i = 0; i < 4; i = i + 1)
-                term_control[i] <= 8'd0;
-        end else if (bus_write) begin
+        if (bus_write) begin
             if (bus_offset == 6'h00)
                 combine_or <= bus_wdata[0];
             if (bus_offset[5:2] == 4'h1)

@@ -42,8 +42,8 @@ module pip_reg_port (
     );
 
     // The request is forwarded only until its acknowledge arrives, and a new one only
-    // once the core's acknowledge is low again. A core reset can then repeat an access
-    // whose acknowledge it lost, but never acknowledge one that the host has finished.
+    // once the core's acknowledge is low again, so the core never acknowledges an
+    // access that the host has finished.
     wire ack_arrives = ack_synced & req_held & ~reg_ack;
 
     always @(posedge reg_clk) begin
@@ -53,8 +53,8 @@ module pip_reg_port (
             req_held <= req_pin & ~reg_ack & ~ack_synced;
     end
 
-    // The core holds rdata_hold while ack_level is high, so it is stable
-    // on the edge where the acknowledge is taken.
+    // The core holds rdata_hold while ack_level is high, through a core reset
+    // too, so it is stable on the edge where the acknowledge is taken.
     always @(posedge reg_clk) begin
         if (reg_rst) begin
             reg_ack <= 1'b0;
