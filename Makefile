@@ -10,6 +10,7 @@ SIGNOFF_CONFIG := signoff/giant_pip.toml
 
 include flow/flow.mk
 include scripts/netlist_checks.mk
+include scripts/rtl_checks.mk
 include scripts/scan.mk
 include scripts/power.mk
 include scripts/ir_clock.mk
@@ -17,7 +18,7 @@ include scripts/probes.mk
 include scripts/handoff.mk
 
 # tests that CI runs on every landing
-ci: model function place check-floorplan early
+ci: model function rtl-checks place check-floorplan early
 
 # reference model and generated cases
 model:
@@ -44,7 +45,7 @@ early: place
 # From a clean checkout to GDS and the hand-off views, then the sign-off command
 # and every own check. Each check runs whatever the others gave, and the target
 # fails if any of them failed.
-OWN_CHECKS = scan-shift netlist-checks power-ratios clock-report power-sources-check first-beat latency-probe prune-probe
+OWN_CHECKS = rtl-checks scan-shift netlist-checks power-ratios clock-report power-sources-check first-beat latency-probe prune-probe
 
 signoff: handoff
 	status=0; \

@@ -128,8 +128,9 @@ module giant_pip_tb;
 
   config_t     cfg_live = '0;
   config_t     cfg_committed = '0;
-  logic [7:0][3:0][3:0] word_known = '0;
+  config_known_t cfg_known = '0;
   bit          commit_in_flight = 0;
+  bit          commit_crossed = 0;
   bit          config_write_active = 0;
   bit          hold_expected = 1;
   bit          hold_uncertain = 0;
@@ -194,15 +195,23 @@ module giant_pip_tb;
     return core_reset_edges > 0 || core_release_edges < 4;
   endfunction
 
+  // The configuration stays as written. A COMMIT still in flight may have
+  // been performed before the reset, which undoes it, or may be performed
+  // after the release, so HOLD stays unknown until the host reads it.
   function automatic void core_reset_acts();
     loading = null;
     draining.delete();
-    cfg_live = config_after_reset(cfg_live);
     cfg_committed = cfg_live;
-    commit_in_flight = 0;
-    hold_expected = 1;
-    hold_uncertain = 0;
-    reset_hold = 1;
+    if (commit_in_flight) begin
+      commit_crossed = 1;
+      hold_expected = 0;
+      hold_uncertain = 1;
+      reset_hold = 0;
+    end else begin
+      hold_expected = 1;
+      hold_uncertain = 0;
+      reset_hold = 1;
+    end
     count_groups = 0;
     count_ranges = 0;
     count_dropped = 0;
@@ -224,6 +233,8 @@ module giant_pip_tb;
       loading.choices.push_back(cfg_live);
     if (hold_expected)
       fail($sformatf("row group %0d started while HOLD is set", loading.id));
+    if (!config_complete(cfg_committed, cfg_known))
+      fail($sformatf("row group %0d started on a predicate whose registers were not all written", loading.id));
   endfunction
 
   function automatic void finish_group(longint edge_number);
@@ -534,6 +545,51 @@ module giant_pip_tb;
     end
   end
 
+`ifdef GIANT_PIP_RTL_CHECKS
+  // Core read data held from the core's acknowledge until reg_rdata takes
+  // it. The bench must not reach inside dut, which has other names in a
+  // netlist, so only an RTL build that defines GIANT_PIP_RTL_CHECKS
+  // compiles this check.
+  //
+  // The watch ends when reg_ack rises or a register-port reset abandons the
+  // access. A second rise of ack_level before that, after a core reset
+  // dropped the first, does not restart it.
+  bit          rdata_watched = 0;
+  realtime     rdata_acknowledged_at = 0;
+  realtime     rdata_changed_at = -1;
+  realtime     reg_clk_rose_at = 0;
+  logic [31:0] rdata_at_acknowledge;
+  bit          prev_port_ack = 0;
+
+  always @(posedge dut.u_config.ack_level)
+    if (dut.u_config.ack_level === 1'b1 && !rdata_watched) begin
+      rdata_watched = 1;
+      rdata_acknowledged_at = $realtime;
+      rdata_changed_at = -1;
+      rdata_at_acknowledge = dut.u_config.rdata_hold;
+    end
+
+  always @(dut.u_config.rdata_hold)
+    if (rdata_watched && rdata_changed_at < 0 && $realtime > rdata_acknowledged_at)
+      rdata_changed_at = $realtime;
+
+  always @(posedge reg_clk)
+    reg_clk_rose_at = $realtime;
+
+  always @(negedge reg_clk) begin : rdata_hold_check
+    if (reg_reset_edges >= reset_edge())
+      rdata_watched = 0;
+    if (reg_ack === 1'b1 && !prev_port_ack && rdata_watched) begin
+      assert (rdata_changed_at < 0 || rdata_changed_at > reg_clk_rose_at)
+        else fail($sformatf("u_config.rdata_hold changed at %0.3f ns, ack_level rose at %0.3f ns, reg_ack at %0.3f ns (%h, %h taken)",
+                            rdata_changed_at, rdata_acknowledged_at, reg_clk_rose_at, rdata_at_acknowledge,
+                            reg_rdata));
+      rdata_watched = 0;
+    end
+    prev_port_ack = reg_ack === 1'b1;
+  end
+`endif
+
   // Register shadow
 
   function automatic bit lane_window(logic [9:0] addr, output int lane, output int offset);
@@ -561,19 +617,23 @@ module giant_pip_tb;
   function automatic void shadow_write(logic [9:0] addr, logic [31:0] data);
     int lane;
     int offset;
-    if (addr == ADDR_ENABLE)
+    if (addr == ADDR_ENABLE) begin
       cfg_live.enable = data[7:0] & enable_mask();
-    else if (addr == ADDR_TREE)
+      cfg_known.enable = 1;
+    end else if (addr == ADDR_TREE) begin
       cfg_live.tree = data[13:0] & tree_mask();
-    else if (lane_window(addr, lane, offset) && lane < LANES) begin
-      if (offset == OFFSET_LANE_CTRL)
+      cfg_known.tree = 1;
+    end else if (lane_window(addr, lane, offset) && lane < LANES) begin
+      if (offset == OFFSET_LANE_CTRL) begin
         cfg_live.lane_or[lane] = data[0];
-      else if (offset >= OFFSET_TERM_CTRL && offset < OFFSET_TERM_CTRL + TERMS)
+        cfg_known.lane_or[lane] = 1;
+      end else if (offset >= OFFSET_TERM_CTRL && offset < OFFSET_TERM_CTRL + TERMS) begin
         cfg_live.term_ctrl[lane][offset - OFFSET_TERM_CTRL] = data[7:0];
-      else if (offset >= OFFSET_A_LO && offset < OFFSET_A_LO + 4 * TERMS) begin
+        cfg_known.term_ctrl[lane][offset - OFFSET_TERM_CTRL] = 1;
+      end else if (offset >= OFFSET_A_LO && offset < OFFSET_A_LO + 4 * TERMS) begin
         int term = (offset - OFFSET_A_LO) / 4;
         int word = (offset - OFFSET_A_LO) % 4;
-        word_known[lane][term][word] = 1;
+        cfg_known.words[lane][term][word] = 1;
         case (word)
           0: cfg_live.a[lane][term][31:0] = data;
           1: cfg_live.a[lane][term][63:32] = data;
@@ -595,8 +655,14 @@ module giant_pip_tb;
         value = 32'(hold_expected);
         return !hold_uncertain && !commit_in_flight && !config_write_active;
       end
-      ADDR_ENABLE: value = 32'(cfg_live.enable);
-      ADDR_TREE: value = 32'(cfg_live.tree);
+      ADDR_ENABLE: begin
+        value = 32'(cfg_live.enable);
+        return cfg_known.enable;
+      end
+      ADDR_TREE: begin
+        value = 32'(cfg_live.tree);
+        return cfg_known.tree;
+      end
       ADDR_STATUS: begin
         value = 32'(hold_expected) << STATUS_HOLD;
         return !hold_uncertain && !commit_in_flight && !config_write_active && block_idle()
@@ -617,14 +683,16 @@ module giant_pip_tb;
       default: begin
         if (!lane_window(addr, lane, offset) || lane >= LANES)
           return 1;
-        if (offset == OFFSET_LANE_CTRL)
+        if (offset == OFFSET_LANE_CTRL) begin
           value = 32'(cfg_live.lane_or[lane]);
-        else if (offset == OFFSET_PAGES) begin
+          return cfg_known.lane_or[lane];
+        end else if (offset == OFFSET_PAGES) begin
           value = 32'(pages_held[lane]);
           return pages_known && pages_enable[lane];
-        end else if (offset >= OFFSET_TERM_CTRL && offset < OFFSET_TERM_CTRL + TERMS)
+        end else if (offset >= OFFSET_TERM_CTRL && offset < OFFSET_TERM_CTRL + TERMS) begin
           value = 32'(cfg_live.term_ctrl[lane][offset - OFFSET_TERM_CTRL]);
-        else if (offset >= OFFSET_A_LO && offset < OFFSET_A_LO + 4 * TERMS) begin
+          return cfg_known.term_ctrl[lane][offset - OFFSET_TERM_CTRL];
+        end else if (offset >= OFFSET_A_LO && offset < OFFSET_A_LO + 4 * TERMS) begin
           int term = (offset - OFFSET_A_LO) / 4;
           int word = (offset - OFFSET_A_LO) % 4;
           case (word)
@@ -633,7 +701,7 @@ module giant_pip_tb;
             2: value = cfg_live.b[lane][term][31:0];
             default: value = cfg_live.b[lane][term][63:32];
           endcase
-          return word_known[lane][term][word];
+          return cfg_known.words[lane][term][word];
         end
       end
     endcase
@@ -795,7 +863,8 @@ module giant_pip_tb;
           if (commit_write) begin
             cfg_committed = cfg_live;
             commit_in_flight = 0;
-            hold_uncertain = 0;
+            hold_uncertain = commit_crossed;
+            commit_crossed = 0;
           end
           if (access.addr == ADDR_GROUPS)
             count_groups = 0;
@@ -823,7 +892,7 @@ module giant_pip_tb;
 
   // Writes a configuration, then commits it
   task automatic configure(config_t cfg, bit every_word = 0);
-    reg_word_list_t writes = config_writes(cfg, cfg_live, word_known, every_word);
+    reg_word_list_t writes = config_writes(cfg, cfg_live, cfg_known, every_word);
     foreach (writes[i])
       reg_write(writes[i].addr, writes[i].data);
     commit();
@@ -921,7 +990,7 @@ module giant_pip_tb;
     wait_reg_clk(4);
     cfg_live = '0;
     cfg_committed = '0;
-    word_known = '0;
+    cfg_known = '0;
     hold_expected = 1;
     reset_hold = 1;
     reg_port_clean = 1;
@@ -960,6 +1029,9 @@ module giant_pip_tb;
         "wake": test_wake();
         "tree": test_tree();
         "cases": test_cases();
+        "commit_reset": test_commit_reset();
+        "config_reset": test_config_reset();
+        "read_reset": test_read_reset();
         default: fail($sformatf("unknown test '%s'", test_name));
       endcase
     end

@@ -137,39 +137,55 @@ package giant_pip_tb_pkg;
     return 14'((1 << (2 * NODES)) - 1);
   endfunction
 
-  // Clears what a core reset clears; the constants stay
-  function automatic config_t config_after_reset(config_t old);
+  // Registers of a config_t that hold a written value. Power-up leaves every
+  // one unknown, and a core reset keeps them.
+  typedef struct packed {
+    logic                  enable;
+    logic                  tree;
+    logic [7:0]            lane_or;
+    logic [7:0][3:0]       term_ctrl;
+    logic [7:0][3:0][3:0]  words;
+  } config_known_t;
+
+  // Whether the registers that a predicate reads have all been written
+  function automatic bit config_complete(config_t cfg, config_known_t known);
     /* verilator no_inline_task */
-    config_t reset_value = old;
-    reset_value.enable = '0;
-    reset_value.tree = '0;
-    reset_value.lane_or = '0;
-    reset_value.term_ctrl = '0;
-    return reset_value;
+    if (!known.enable || !known.tree)
+      return 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!cfg.enable[lane])
+        continue;
+      if (!known.lane_or[lane] || known.term_ctrl[lane] != '1)
+        return 0;
+      for (int term = 0; term < TERMS; term++)
+        if (cfg.term_ctrl[lane][term][1:0] == KIND_COMPARE && known.words[lane][term] != '1)
+          return 0;
+    end
+    return 1;
   endfunction
 
   // Register writes that take the registers from live to cfg: the words
   // that differ or are not known yet, or every word
-  function automatic reg_word_list_t config_writes(config_t cfg, config_t live, logic [7:0][3:0][3:0] known,
+  function automatic reg_word_list_t config_writes(config_t cfg, config_t live, config_known_t known,
                                                    bit every_word);
     /* verilator no_inline_task */
     reg_word_list_t writes;
     for (int lane = 0; lane < LANES; lane++) begin
-      if (every_word || cfg.lane_or[lane] != live.lane_or[lane])
+      if (every_word || !known.lane_or[lane] || cfg.lane_or[lane] != live.lane_or[lane])
         writes.push_back('{lane_addr(lane, OFFSET_LANE_CTRL), 32'(cfg.lane_or[lane])});
       for (int term = 0; term < TERMS; term++) begin
         logic [3:0][31:0] words = {cfg.b[lane][term], cfg.a[lane][term]};
         logic [3:0][31:0] old_words = {live.b[lane][term], live.a[lane][term]};
-        if (every_word || cfg.term_ctrl[lane][term] != live.term_ctrl[lane][term])
+        if (every_word || !known.term_ctrl[lane][term] || cfg.term_ctrl[lane][term] != live.term_ctrl[lane][term])
           writes.push_back('{lane_addr(lane, OFFSET_TERM_CTRL + term), 32'(cfg.term_ctrl[lane][term])});
         for (int word = 0; word < 4; word++)
-          if (every_word || !known[lane][term][word] || words[word] != old_words[word])
+          if (every_word || !known.words[lane][term][word] || words[word] != old_words[word])
             writes.push_back('{lane_addr(lane, OFFSET_A_LO + 4 * term + word), words[word]});
       end
     end
-    if (every_word || cfg.tree != live.tree)
+    if (every_word || !known.tree || cfg.tree != live.tree)
       writes.push_back('{ADDR_TREE, 32'(cfg.tree)});
-    if (every_word || cfg.enable != live.enable)
+    if (every_word || !known.enable || cfg.enable != live.enable)
       writes.push_back('{ADDR_ENABLE, 32'(cfg.enable)});
     return writes;
   endfunction

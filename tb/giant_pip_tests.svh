@@ -568,7 +568,7 @@
         @(negedge clk);
         cfg_live = '0;
         cfg_committed = '0;
-        word_known = '0;
+        cfg_known = '0;
         hold_expected = 0;
         hold_uncertain = 1;
         armed = 1;
@@ -804,6 +804,210 @@
     run_group(stimulus::interleave(lanes, 1));
     check_counters();
     note("resets in scan test mode");
+
+    // Core resets against the register port
+    test_commit_reset();
+    test_config_reset();
+    test_read_reset();
+  endtask
+
+  // Four pages of ten rows in every lane, at rows 0, 100, 200 and 300
+  function automatic page_list_t four_page_group();
+    page_list_t lanes[8];
+    for (int lane = 0; lane < LANES; lane++)
+      for (int i = 0; i < 4; i++)
+        lanes[lane].push_back(stimulus::flag_page(lane, i, 32'(100 * i), 10, 1));
+    return stimulus::interleave(lanes, 0);
+  endfunction
+
+  // Whether the last row group to end was pruned on exactly this predicate
+  function automatic bit last_pruned_on(config_t cfg);
+    return last_finished != null && last_finished.choices.size() == 1 && last_finished.choices[0] == cfg
+           && last_finished.alive[0];
+  endfunction
+
+  // Starts rst_n falling delay clk edges after the reg_clk edge that first
+  // samples the next request, and returns when the reset pulse has ended
+  task automatic core_reset_into_access(int delay, output realtime fall, output bit acknowledged);
+    @(posedge reg_req);
+    @(posedge reg_clk);
+    repeat (delay) @(posedge clk);
+    fall = $realtime;
+    acknowledged = reg_ack === 1'b1;
+    core_reset_pulse(8);
+  endtask
+
+  // A core reset swept over a COMMIT's round trip. The COMMIT is performed
+  // once, before the reset (which undoes it) or after the release.
+  task automatic test_commit_reset();
+    config_t cfg = flag_config(enable_mask(), tree_of(OP_OR, OP_OR, OP_OR, OP_OR, OP_OR), '1);
+    page_list_t beats = four_page_group();
+    int held_back = 0;
+    int pruned_at_once = 0;
+    bit past_round_trip = 0;
+
+    if (skip_list(cfg, beats).size() != 4)
+      fail($sformatf("four-page row group gives%s, not four ranges", span_text(skip_list(cfg, beats))));
+    configure(cfg);
+    run_group(beats);
+    if (!last_pruned_on(cfg))
+      fail("row group before the COMMIT sweep not pruned on the predicate written");
+
+    for (int delay = 0; !past_round_trip; delay++) begin
+      realtime     acknowledged_at;
+      realtime     fall;
+      bit          acknowledged;
+      longint      accepted;
+      longint      checked;
+      logic [31:0] hold;
+
+      if (delay > 400)
+        fail("COMMIT round trip not passed after 400 cycles of delay");
+      reg_write(ADDR_TREE, 32'(cfg.tree));
+      fork
+        begin
+          commit();
+          acknowledged_at = $realtime;
+        end
+        core_reset_into_access(delay, fall, acknowledged);
+      join
+      past_round_trip = acknowledged_at < fall;
+
+      // Offered at once, then left alone for a while
+      accepted = beats_accepted;
+      checked = groups_checked;
+      queue_group(beats);
+      wait_clk(300);
+      reg_read(ADDR_COMMIT, hold);
+      if (verbose)
+        note($sformatf("core reset %0d cycles into a COMMIT: HOLD %0d, %0d beats accepted", delay, hold[0],
+                       beats_accepted - accepted));
+      hold_expected = hold[0];
+      hold_uncertain = 0;
+      reset_hold = hold[0];
+      if (hold[0]) begin
+        if (beats_accepted != accepted)
+          fail($sformatf("%0d beats accepted with HOLD set, core reset %0d cycles into a COMMIT",
+                         beats_accepted - accepted, delay));
+        held_back++;
+        commit();
+      end else begin
+        if (groups_checked != checked + 1)
+          fail($sformatf("HOLD clear and the row group not pruned 300 cycles on, core reset %0d cycles into a COMMIT",
+                         delay));
+        pruned_at_once++;
+      end
+      wait_idle();
+      if (groups_checked != checked + 1 || !last_pruned_on(cfg))
+        fail($sformatf("row group after a core reset %0d cycles into a COMMIT not pruned on the predicate written",
+                       delay));
+    end
+    note($sformatf("COMMIT with a core reset swept over its round trip: %0d row groups held for a new COMMIT, %0d at once",
+                   held_back, pruned_at_once));
+    if (held_back == 0 || pruned_at_once == 0)
+      fail("COMMIT sweep did not reach both sides of the COMMIT being performed");
+  endtask
+
+  // A core reset between the writes of one predicate
+  task automatic test_config_reset();
+    for (int round = 0; round < 3; round++) begin
+      page_list_t lanes[8];
+      page_list_t beats;
+      reg_word_list_t writes;
+      config_t cfg;
+      logic [13:0] trees[3] = '{tree_of(OP_AND, OP_OR, OP_OR, OP_OR, OP_AND),
+                                tree_of(OP_OR, OP_OR, OP_OR, OP_OR, OP_OR),
+                                tree_of(OP_OR, OP_AND, OP_LEFT, OP_OR, OP_RIGHT)};
+      logic [7:0]  no_terms[3] = '{8'b0000_0000, 8'b0000_0001, 8'b0010_0100};
+
+      // Another predicate first, so that every register is written anew
+      configure(flag_config(8'b0000_0011, tree_of(OP_LEFT, OP_LEFT, OP_LEFT, OP_LEFT, OP_LEFT), 8'b0000_0011));
+      cfg = flag_config(enable_mask(), trees[round], no_terms[round]);
+      cfg.lane_or = 8'(rand32()) & enable_mask();
+      do begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          lanes[lane].delete();
+          for (int i = 0; i < 8; i++)
+            lanes[lane].push_back(stimulus::flag_page(lane, i, 32'(100 * i + 7 * lane), 60, chance(50)));
+        end
+        beats = stimulus::interleave(lanes, 1);
+      end while (skip_list(cfg, beats).size() == 0);
+
+      writes = config_writes(cfg, cfg_live, cfg_known, 1);
+      foreach (writes[i])
+        if (writes[i].addr != ADDR_ENABLE && writes[i].addr != ADDR_TREE)
+          reg_write(writes[i].addr, writes[i].data);
+      reg_write(ADDR_ENABLE, 32'(cfg.enable));
+      core_reset_pulse(8);
+      reg_write(ADDR_TREE, 32'(cfg.tree));
+      commit();
+      run_group(beats);
+      if (!last_pruned_on(cfg))
+        fail($sformatf("row group %0d after a core reset between ENABLE and TREE not pruned on the predicate written",
+                       last_finished.id));
+      reg_check_shadow(ADDR_ENABLE);
+      reg_check_shadow(lane_addr(LANES - 1, OFFSET_LANE_CTRL));
+      reg_check_shadow(lane_addr(0, OFFSET_TERM_CTRL));
+    end
+    note("core reset between configuration writes");
+  endtask
+
+  // Reads of GROUPS and of HOLD with a core reset swept from before the
+  // read is performed until reg_ack rises. Each gives the value from before
+  // the reset or the one after it.
+  task automatic test_read_reset();
+    config_t cfg = flag_config(enable_mask(), tree_of(OP_OR, OP_OR, OP_OR, OP_OR, OP_OR), '1);
+    page_list_t beats = four_page_group();
+    configure(cfg);
+    for (int pass = 0; pass < 2; pass++) begin
+      logic [9:0] addr = pass == 0 ? ADDR_GROUPS : ADDR_COMMIT;
+      int took_before = 0;
+      int took_after = 0;
+      int past_ack = 0;
+      for (int delay = 0; past_ack < 2; delay++) begin
+        logic [31:0] before_reset;
+        logic [31:0] after_reset;
+        logic [31:0] data;
+        bit          aborted;
+        realtime     fall;
+        bit          acknowledged;
+
+        if (delay > 400)
+          fail("reg_ack not reached after 400 cycles of delay");
+        commit();
+        if (addr == ADDR_GROUPS) begin
+          for (int group = 0; group < 3; group++)
+            queue_group(beats);
+          wait_idle();
+          before_reset = 32'(count_groups);
+          after_reset = 0;
+        end else begin
+          before_reset = 0;
+          after_reset = 1;
+        end
+        fork
+          reg_access(0, addr, 0, data, aborted);
+          core_reset_into_access(delay, fall, acknowledged);
+        join
+        if (acknowledged)
+          past_ack++;
+        if (verbose)
+          note($sformatf("core reset %0d cycles into a read of 0x%03h: %h", delay, addr, data));
+        if (aborted)
+          fail("register access cut short by a core reset");
+        if (data === before_reset)
+          took_before++;
+        else if (data === after_reset)
+          took_after++;
+        else
+          fail($sformatf("read of 0x%03h with a core reset %0d cycles in gave %h, neither %h (before) nor %h (after)",
+                         addr, delay, data, before_reset, after_reset));
+      end
+      note($sformatf("read of 0x%03h with a core reset swept up to reg_ack: %0d values from before the reset, %0d after",
+                     addr, took_before, took_after));
+      if (took_before == 0 || took_after == 0)
+        fail($sformatf("read sweep of 0x%03h did not reach both sides of the read being performed", addr));
+    end
   endtask
 
   // Run 10: waking from idle, index gaps and skip back-pressure
