@@ -35,7 +35,7 @@ port                   dir   width  clock      use
 ``scan_out``           out   16     shift      scan chain outputs
 =====================  ====  =====  =========  ==========================================
 
-Both streams follow AXI4-Stream. A beat moves on a rising ``clk`` edge at which ``tvalid`` and ``tready`` are both high. The block never drops ``skip_tvalid`` or changes ``skip_tdata`` or ``skip_tlast`` while a beat waits. ``scan_en`` and ``scan_mode`` must be 0 in use. In scan test the tester drives ``rst_n`` and ``reg_rst_n`` directly, and the scan chains are described in the hand-off files.
+Both streams follow AXI4-Stream. A beat moves on a rising ``clk`` edge at which ``tvalid`` and ``tready`` are both high. The block never drops ``skip_tvalid`` or changes ``skip_tdata`` or ``skip_tlast`` while a beat waits. ``reg_clk`` may stop between accesses, and ``clk`` while no row group or register access is in flight. Each may start again at any phase. ``scan_en`` and ``scan_mode`` must be 0 in use. In scan test the tester drives ``rst_n`` and ``reg_rst_n`` directly, and the scan chains are described in the hand-off files.
 
 Index beat
 ----------
@@ -126,9 +126,9 @@ The lane combines its enabled terms by AND or by OR, as ``LANE_CTRL`` says. A la
 Register port
 -------------
 
-The port is a four-phase handshake on ``reg_clk``. The host sets ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req`` in the same cycle, and holds all four until ``reg_ack`` is high. It then drops ``reg_req``, and may change the other fields. The block drops ``reg_ack`` after it sees ``reg_req`` low, and the host starts the next access only once ``reg_ack`` is low. ``reg_rdata`` is valid while ``reg_ack`` is high, and holds the read word for a read and an unspecified value for a write. An access takes about five ``reg_clk`` cycles from ``reg_req`` to ``reg_ack`` when it does not wait, and about four more for the return to idle.
+The port is a four-phase handshake on ``reg_clk``. The host sets ``reg_we``, ``reg_addr`` and ``reg_wdata`` and raises ``reg_req`` in the same cycle, and holds all four until ``reg_ack`` is high. It then drops ``reg_req``, and may change the other fields. The block drops ``reg_ack`` after it sees ``reg_req`` low, and the host starts the next access only once ``reg_ack`` is low. ``reg_rdata`` is valid while ``reg_ack`` is high, and holds the read word for a read and an unspecified value for a write. When the access does not wait, ``reg_ack`` rises on the fourth ``reg_clk`` edge after the one that first samples ``reg_req`` high, and falls one or two edges after the one that first samples ``reg_req`` low.
 
-Every register is 32 bits wide and is in the core clock's domain. Bits not listed read 0 and ignore writes. Addresses not listed read 0, ignore writes and are still acknowledged.
+Every register is 32 bits wide and is in the core clock's domain. Bits not listed read 0 and ignore writes. Addresses not listed read 0, ignore writes and are still acknowledged. Such a write, and a write to a read-only register, never waits and leaves ``HOLD`` as it is.
 
 Register map
 ------------
@@ -147,7 +147,7 @@ address       name          kind  contents
 0x100 +       lane window   RWC   lane ``l`` at ``0x100 + 0x40 * l``, below
 ============  ============  ====  =========================================================
 
-``STATUS`` holds ``LOADING`` (bit 0, a row group's first beat is accepted and its last is not), ``PRUNING`` (bit 1, the lanes are reading their SRAMs), ``DRAINING`` (bit 2, a row group's end beat has not been accepted yet), ``HOLD`` (bit 3) and ``WAITING`` (bit 4, a configuration write is waiting for the row groups to drain).
+``STATUS`` holds ``LOADING`` (bit 0, a row group's first beat is accepted and its last is not), ``PRUNING`` (bit 1, the lanes are reading their SRAMs), ``DRAINING`` (bit 2, from the edge after the acceptance of a row group's ``idx_tlast`` beat until the edge after its end beat is accepted), ``HOLD`` (bit 3) and ``WAITING`` (bit 4, a configuration write is waiting for the row groups to drain). A read through the port never sees ``WAITING`` set, since the waiting write holds the port.
 
 Lane window, as offsets from the lane's base:
 
@@ -155,7 +155,7 @@ Lane window, as offsets from the lane's base:
 offset       name              contents
 ===========  ================  ===================================================
 0x00         ``LANE_CTRL``     bit 0: 0 combines terms by AND, 1 by OR
-0x01         ``PAGES``         read only: pages the lane holds from its last row group (0 to 256)
+0x01         ``PAGES``         read only: pages written to the lane since the current or last row group started (0 to 256)
 0x04 + t     ``TERM_CTRL[t]``  term ``t`` (0 to 3): kind in 1:0, ``MIN`` mask in 4:2, ``MAX`` mask in 7:5
 0x10 + 4t    ``A_LO[t]``       constant A, bits 31:0
 0x11 + 4t    ``A_HI[t]``       constant A, bits 63:32
@@ -163,29 +163,29 @@ offset       name              contents
 0x13 + 4t    ``B_HI[t]``       constant B, bits 63:32
 ===========  ================  ===================================================
 
-Term kinds are 0 off, 1 compare, 2 null test and 3 not-null test. In a mask, bit 0 is less, bit 1 equal and bit 2 greater. A lane window of a lane at ``LANES`` or above reads 0 and ignores writes.
+Term kinds are 0 off, 1 compare, 2 null test and 3 not-null test. In a mask, bit 0 is less, bit 1 equal and bit 2 greater. The window of a lane at ``LANES`` or above counts as addresses not listed.
 
 Kinds RWC are configuration registers. A configuration write changes what a row group computes, so it is never performed while a row group is loading, pruning or draining.
 
 Configuration and commit
 ------------------------
 
-``HOLD`` stops the loader from starting a row group. It is set by a core reset and by every configuration write as soon as the core sees the write's request, and it is cleared only by writing 1 to bit 0 of ``COMMIT``. While ``HOLD`` is set, ``idx_tready`` stays low between row groups, and a row group that had already started is loaded, pruned and drained as usual. So a predicate, which takes many writes, is never seen half written: the host writes every configuration register it needs and then ``COMMIT``, and row groups that start after the commit use the new predicate.
+``HOLD`` stops the loader from starting a row group. It is set by a core reset and by every configuration write as soon as the core sees the write's request, and it is cleared only by writing 1 to bit 0 of ``COMMIT``. The core sees a request in the cycle after the third ``clk`` edge that follows the second rising ``reg_clk`` edge at which ``reg_req`` is high (one ``clk`` edge later when that edge and a ``clk`` edge nearly meet). While ``HOLD`` is set, ``idx_tready`` stays low between row groups, and a row group that had already started is loaded, pruned and drained as usual. So a predicate, which takes many writes, is never seen half written: the host writes every configuration register it needs and then ``COMMIT``, and row groups that start after the commit use the new predicate.
 
 A configuration write waits until no row group is loading, pruning or draining. Meanwhile ``reg_ack`` stays low and ``STATUS.WAITING`` is high. Because the write sets ``HOLD`` before it waits, a stream that offers row groups back to back is held off at the next row-group boundary and the write completes once the current row group's end beat has been accepted. A held-back ``skip_tready`` delays it further. If a row group's first beat and the core's sight of a configuration request fall in the same cycle, the beat is accepted and the write completes after that row group drains.
 
 Reads, ``COMMIT`` and counter writes do not wait. A read of a configuration register returns the value last written. A counter write in the same cycle as an increment clears the counter, and the increment is lost.
 
-After a core reset, and at power-up, ``HOLD`` is set, so the block accepts no index beat until the host has configured it and written ``COMMIT``.
+At power-up the configuration registers are unknown, so the host writes every one that its predicate needs (at least ``ENABLE``, ``TREE``, and ``LANE_CTRL`` and all four ``TERM_CTRL`` of every enabled lane) before its first ``COMMIT``.
 
 Timing at the ports
 -------------------
 
-The index stream can deliver one beat per cycle. ``idx_tready`` comes from a register and is low in these cases: while ``HOLD`` is set and no row group is loading; from the acceptance of the beat with ``idx_tlast`` until the lanes have read their last pages; while a configuration write is being performed; during a core reset; and while the block is idle and asleep. An idle block wakes when it sees ``idx_tvalid`` high, and raises ``idx_tready`` two cycles later. So a beat offered in the first idle cycle is accepted, at the latest, on the third edge after it appears.
+The index stream can deliver one beat per cycle. The prune starts when the beat with ``idx_tlast`` is accepted, at edge ``E0``. Page ``i`` of every enabled lane is read at edge ``E0 + 3 + i``, while no lane is stalled. A lane with ``n`` pages reads pages 0 to ``n - 1`` and no more.
 
-The prune starts when the beat with ``idx_tlast`` is accepted, at edge ``E0``. Page ``i`` of every enabled lane is read at edge ``E0 + 3 + i``, while no lane is stalled. A lane with ``n`` pages reads pages 0 to ``n - 1`` and no more.
+``idx_tready`` comes from a register and is low only in these cases: while ``HOLD`` is set and no row group is loading; from the acceptance of the beat with ``idx_tlast`` until the edge after the lanes' last reads (a lane with no pages counting as read at ``E0 + 3``); while a configuration write is being performed; during a core reset; and while the block is idle and asleep. An idle block wakes when it sees ``idx_tvalid`` high, and raises ``idx_tready`` two cycles later. So a beat offered in the first idle cycle is accepted, at the latest, on the third edge after it appears.
 
-A range leaves no later than 16 cycles after the read that closes it, while ``skip_tready`` is high and no lane is stalled. The read that closes a range ``[start, end)`` is the latest, over the lanes that feed the root through intersect or union nodes or through the side that a left or right node passes, of the read of that lane's first page ending after ``end``. Pages with a row count of 0 do not count. Where a lane has no such page, it is the read of the lane's last page, and a lane with no pages counts as read at ``E0 + 3``. A range that only the end of the pages closes waits for the last read of every enabled lane, because every node waits for both inputs' ends. One read can close several ranges at once when the lanes cut rows at unrelated boundaries. Those ranges contend for the tree, which passes one token a cycle, so they leave one a cycle in row order, and the bound holds for the first of them. A lane stalls only when its queue is full. That needs ``skip_tready`` low, or lanes that cut rows at different boundaries, since a node sends one token a cycle for the union of its inputs' boundaries. Lanes that share page boundaries never stall while ``skip_tready`` is high.
+A range leaves no later than 16 cycles after the read that closes it, while ``skip_tready`` is high and no lane is stalled. The read that closes a range ``[start, end)`` is the latest, over the lanes that feed the root through intersect or union nodes or through the side that a left or right node passes, of the read of that lane's first page ending after ``end``. Pages with a row count of 0 do not count. Where a lane has no such page, it is the read of the lane's last page, and a lane with no pages counts as read at ``E0 + 3``. A range that only the end of the pages closes waits for the last read of every enabled lane, because every node waits for both inputs' ends. One read can close several ranges at once when the lanes cut rows at unrelated boundaries. Those ranges contend for the tree, which passes one token a cycle, so they leave one a cycle in row order, and the bound holds for the first of them. A lane stalls only when its queue is full. That needs ``skip_tready`` low, or lanes that cut rows at different boundaries, since a node sends one token a cycle for the union of its inputs' boundaries. At four and six lanes, lanes that share page boundaries never stall while ``skip_tready`` is high. At five and seven lanes the lane on the root's right input (L4 or L6) waits at the root for tokens that pass two or three more merge levels, so it can stall even then. It reads page ``i`` up to one edge (five lanes) or three edges (seven lanes) after ``E0 + 3 + i``, which delays the next row group's first beat by as much, and ranges still leave within 16 cycles of the reads that close them.
 
 A six-lane row group of 256 pages per lane, every page passing, takes under 300 cycles from the acceptance of its last index beat to the acceptance of its end beat, while ``skip_tready`` is high.
 
@@ -194,11 +194,13 @@ Resets
 
 Both reset pins are asynchronous and active low. Each passes through a two-flop synchronizer in its own clock domain, and takes effect at the ports on the third rising edge of that clock after the pin falls, at the latest. Its release takes effect two or three edges after the pin rises. A reset of one domain alone clears only that domain.
 
-A core reset drops every loaded row group, the configuration (enables, tree, lane controls and term controls, all to 0), the counters, and any skip-list output in flight, and sets ``HOLD``. Constants A and B keep their values over a core reset, and are unknown after power-up until written. From the third ``clk`` edge after ``rst_n`` falls until the host has written ``COMMIT``, ``idx_tready`` and ``skip_tvalid`` are low. ``rst_n`` must stay low for at least 8 ``clk`` cycles. A register access in progress during a core reset waits and completes after the reset, because the request is a level.
+A core reset drops every loaded row group and any skip-list output in flight, clears the counters, ``PAGES`` of every lane and the ``STATUS`` bits ``LOADING``, ``PRUNING`` and ``DRAINING``, and sets ``HOLD``. It keeps the configuration registers. From the third ``clk`` edge after ``rst_n`` falls until a ``COMMIT`` is performed after the release, ``idx_tready`` and ``skip_tvalid`` are low. ``rst_n`` must stay low for at least 8 ``clk`` cycles.
 
-A register-port reset clears the ``reg_clk`` side: ``reg_ack`` and ``reg_rdata`` go to 0, and an access in progress is abandoned. The core sees the request fall and cancels the access if it has not been performed yet. A configuration write that was cancelled may already have set ``HOLD``. ``reg_rst_n`` must stay low for at least 8 ``reg_clk`` cycles while ``clk`` runs, which covers the request's fall into the core and the core's acknowledge returning to low, so the host may start a new access in the first ``reg_clk`` cycle after the release takes effect.
+A register access in flight during a core reset is performed exactly once. The core performs nothing while it is in reset, so an access that it has not performed when the reset takes effect waits and is performed after the release. An access already performed keeps its acknowledge and read data, and a lane window access already on the configuration bus finishes during the reset. A ``COMMIT`` performed before the reset takes effect is therefore undone by it, and one performed after the release clears ``HOLD``. The host learns of a core reset by reading ``HOLD`` (bit 0 of ``COMMIT``) set after its last ``COMMIT``, and then writes ``COMMIT`` again.
 
-At power-up the register port's state is unknown until ``reg_rst_n`` has taken effect, and the core would read an unknown request level. Both resets must therefore be applied at power-up, and ``reg_rst_n`` must have been low for at least three ``reg_clk`` edges before ``rst_n`` rises. A later reset of either domain alone has no such order.
+A register-port reset clears the ``reg_clk`` side: ``reg_ack`` and ``reg_rdata`` go to 0, and an access in progress is abandoned. The core sees the request fall and cancels the access if it has not been performed yet. A configuration write that was cancelled may already have set ``HOLD``. A request still high when the reset ends is taken as a new access. ``reg_rst_n`` must stay low for at least 8 ``reg_clk`` cycles while ``clk`` runs, which covers the request's fall into the core and the core's acknowledge returning to low, so the host may start a new access in the first ``reg_clk`` cycle after the release takes effect.
+
+At power-up the register port's state is unknown until ``reg_rst_n`` has taken effect, and the core would read an unknown request level. Both resets must therefore be applied at power-up, and ``reg_rst_n`` must have been low for at least three ``reg_clk`` edges before ``rst_n`` rises. A later reset of either domain, or of both, needs no order.
 
 A port in reset accepts nothing: ``idx_tready`` is low during a core reset and ``reg_ack`` stays low during a register-port reset.
 
@@ -212,15 +214,13 @@ configuration write while a row group loads, prunes or drains  sets ``HOLD`` at 
 configuration write between row groups                         completes at once (the core is woken for it) and sets ``HOLD``
 first index beat in the cycle a configuration request arrives  the beat is accepted and starts a row group, the write waits for it
 ``COMMIT`` while a row group is in flight                      clears ``HOLD`` at once, the row group is unaffected
-read of any register at any time                               returns the current value, never waits
+read of any register                                           returns the current value, never waits for a row group
 counter write in the cycle of an increment                     the counter is cleared, the increment is lost
 beat for a disabled lane or a lane at ``LANES`` or above       dropped, ``DROPPED`` counts it, a ``idx_tlast`` on it still ends the row group
 enabled lane with no beats in a row group                      its row set is empty
 row group whose beats were all dropped                         the skip list is the end beat alone, if the tree's result is empty
 ``skip_tready`` held low                                       the lanes stall, no page or range is lost, ``idx_tready`` may stay low
 next row group while the previous one drains                   loads at once, its skip list follows the previous one's end beat
-core reset during a row group or with a write waiting          row groups are dropped, the waiting access is performed after the reset
+core reset during a row group or a register access             row groups are dropped, the access is performed once
 register-port reset with a write waiting                       the write is cancelled in the core, no acknowledge reaches the next access
 =============================================================  ==================================================================
-
-A configuration write that was sampled but not performed before a core reset is performed after the reset, since the request is still high. The host then writes ``COMMIT`` as usual.

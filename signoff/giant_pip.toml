@@ -55,7 +55,7 @@ reason = "the acknowledge is a level held until the request falls, synchronized 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.we_held", "u_reg_port.addr_held", "u_reg_port.wdata_held", "u_config.rdata_hold"]
-reason = "held by the host or the core while the synchronized request or acknowledge is high, and loaded only behind that synchronizer"
+reason = "held by the host until the acknowledge, and by the core from its acknowledge until the request falls, which a core reset does not change; loaded only behind the synchronized request or acknowledge"
 
 # Reserved fields of the index beat (interface specification, index beat format)
 [[allow]]
