@@ -1,4 +1,4 @@
-// Port and SRAM read monitor of the latency and prune probes, around the project's testbench
+// Port, root and SRAM read monitor of the latency and prune probes, around the project's testbench
 `timescale 1ns/1ps
 
 // Edges are numbered as the bench numbers them: its edge_count moves on the
@@ -23,56 +23,23 @@ module probe_top;
 
     giant_pip_tb bench ();
 
+    initial $display("PROBE lanes %0d", bench.dut.LANES);
+
     // Page SRAM of every lane, read once per page in a prune
-    probe_read_monitor #(.LANE(0)) read_0 (
-        .clk        (bench.dut.lane[0].u_lane.u_sram_page.u_macro.clk),
-        .ce_in      (bench.dut.lane[0].u_lane.u_sram_page.u_macro.ce_in),
-        .we_in      (bench.dut.lane[0].u_lane.u_sram_page.u_macro.we_in),
-        .addr_in    (bench.dut.lane[0].u_lane.u_sram_page.u_macro.addr_in),
-        .edge_count (bench.edge_count)
-    );
+    genvar lane;
+    generate
+        for (lane = 0; lane < giant_pip_tb_pkg::LANES; lane = lane + 1) begin : read
+            probe_read_monitor #(.LANE(lane)) u_monitor (
+                .clk        (bench.dut.lane[lane].u_lane.u_sram_page.u_macro.clk),
+                .ce_in      (bench.dut.lane[lane].u_lane.u_sram_page.u_macro.ce_in),
+                .we_in      (bench.dut.lane[lane].u_lane.u_sram_page.u_macro.we_in),
+                .addr_in    (bench.dut.lane[lane].u_lane.u_sram_page.u_macro.addr_in),
+                .edge_count (bench.edge_count)
+            );
+        end
+    endgenerate
 
-    probe_read_monitor #(.LANE(1)) read_1 (
-        .clk        (bench.dut.lane[1].u_lane.u_sram_page.u_macro.clk),
-        .ce_in      (bench.dut.lane[1].u_lane.u_sram_page.u_macro.ce_in),
-        .we_in      (bench.dut.lane[1].u_lane.u_sram_page.u_macro.we_in),
-        .addr_in    (bench.dut.lane[1].u_lane.u_sram_page.u_macro.addr_in),
-        .edge_count (bench.edge_count)
-    );
-
-    probe_read_monitor #(.LANE(2)) read_2 (
-        .clk        (bench.dut.lane[2].u_lane.u_sram_page.u_macro.clk),
-        .ce_in      (bench.dut.lane[2].u_lane.u_sram_page.u_macro.ce_in),
-        .we_in      (bench.dut.lane[2].u_lane.u_sram_page.u_macro.we_in),
-        .addr_in    (bench.dut.lane[2].u_lane.u_sram_page.u_macro.addr_in),
-        .edge_count (bench.edge_count)
-    );
-
-    probe_read_monitor #(.LANE(3)) read_3 (
-        .clk        (bench.dut.lane[3].u_lane.u_sram_page.u_macro.clk),
-        .ce_in      (bench.dut.lane[3].u_lane.u_sram_page.u_macro.ce_in),
-        .we_in      (bench.dut.lane[3].u_lane.u_sram_page.u_macro.we_in),
-        .addr_in    (bench.dut.lane[3].u_lane.u_sram_page.u_macro.addr_in),
-        .edge_count (bench.edge_count)
-    );
-
-    probe_read_monitor #(.LANE(4)) read_4 (
-        .clk        (bench.dut.lane[4].u_lane.u_sram_page.u_macro.clk),
-        .ce_in      (bench.dut.lane[4].u_lane.u_sram_page.u_macro.ce_in),
-        .we_in      (bench.dut.lane[4].u_lane.u_sram_page.u_macro.we_in),
-        .addr_in    (bench.dut.lane[4].u_lane.u_sram_page.u_macro.addr_in),
-        .edge_count (bench.edge_count)
-    );
-
-    probe_read_monitor #(.LANE(5)) read_5 (
-        .clk        (bench.dut.lane[5].u_lane.u_sram_page.u_macro.clk),
-        .ce_in      (bench.dut.lane[5].u_lane.u_sram_page.u_macro.ce_in),
-        .we_in      (bench.dut.lane[5].u_lane.u_sram_page.u_macro.we_in),
-        .addr_in    (bench.dut.lane[5].u_lane.u_sram_page.u_macro.addr_in),
-        .edge_count (bench.edge_count)
-    );
-
-    // Stream handshakes, sampled as the rising edge takes them
+    // Stream handshakes and root tokens, sampled as the rising edge takes them
     always @(posedge bench.clk) begin
         if (bench.rst_n === 1'b1) begin
             if (bench.idx_tvalid === 1'b1 && bench.idx_tready === 1'b1 && bench.idx_tlast === 1'b1)
@@ -82,6 +49,8 @@ module probe_top;
                          bench.skip_tdata[31:0], bench.skip_tdata[63:32], bench.skip_tlast);
             if (bench.skip_tvalid === 1'b1 && bench.skip_tready !== 1'b1)
                 $display("PROBE held edge %0d", bench.edge_count + 1);
+            if (bench.dut.u_writer.pop_root === 1'b1)
+                $display("PROBE root edge %0d", bench.edge_count + 1);
         end
     end
 
