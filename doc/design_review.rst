@@ -137,3 +137,13 @@ The plan was read against the requirements by reviewers who had no part in it, a
      - minor
      - The four-state netlist run of run 18 showed that a port does show it at power-up: ``skip_tvalid`` is unknown at the third edge, since the writer's valid register is behind the gate and the gate's enable flop is unknown until the reset reaches it. The synchronized reset now also opens every gate directly (``core_enable = core_enable_early | rst``), so the registers behind the gates clear on the third edge, and the interface no longer gives an idle core one more edge.
      - ``make netlist-checks`` (four-state reset run of the final netlist), which failed on run 18 and passed on the final netlists of runs 19 and 20. The bench's ``resets`` run.
+   * - H1
+     - The host writes ``TREE`` (``HOLD`` set) and then ``COMMIT``, and a core reset falls before ``reg_ack`` rises. The core cleared its side of the handshake, so it performed the ``COMMIT`` again after the reset and cleared the ``HOLD`` that the reset had set, while the same reset had cleared ``ENABLE`` and ``TREE``. The next row group was pruned with no lane enabled, and its skip list was the end beat alone although every row matched. A reset between ``ENABLE`` and the rest of a predicate gave the same result.
+     - serious
+     - The core's side of the handshake has no reset and clears only when the request falls, and the core performs nothing while it is in reset, so every access is performed exactly once. The configuration registers have no reset, so a ``COMMIT`` commits what the host wrote, and ``HOLD`` stays set until a ``COMMIT`` is performed after the release.
+     - ``resets``: a ``COMMIT`` with the core reset moved one ``clk`` edge at a time across its round trip and a row group offered at once, and a core reset between ``ENABLE`` and the rest of a predicate, both checked against the reference model's skip list. Both fail on the RTL before the fix.
+   * - H2
+     - A read of ``ENABLE`` meets a core reset that falls after the first flop of the acknowledge's synchronizer has caught the acknowledge. The reset cleared ``ack_level``, the core performed the read again and reloaded ``rdata_hold`` within picoseconds of the ``reg_clk`` edge that loads ``reg_rdata``, so the 32 flops could take a mix of two words and ``reg_ack`` would present it as valid.
+     - serious
+     - The fix of H1. The core holds ``ack_level`` and ``rdata_hold`` until the request falls, which a core reset no longer changes, so the read data is still from the acknowledge until ``reg_rdata`` has taken it.
+     - ``make rtl-checks``: the ``resets`` run's read sweep of ``GROUPS`` and ``HOLD`` across the acknowledge's crossing, with a check on ``u_config.rdata_hold``, and ``make rtl-checks-test``. On the RTL before the fix the sweep fails at its first row group, and a copy of it that writes the predicate again after each reset made the check fire 13 cycles into the read.
