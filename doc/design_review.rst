@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read against the requirements by reviewers who had no part in it, and later by a second reading of cases. They worked concrete cases through the plan by hand and ran nothing. The change of the clock gating to a root idle gate (rows G1 and G2) had a reading of its own from the requirements and the changed plan, which worked cases cycle by cycle and simulated the case of G1. Its final form, with the beat registers' gate enabled by ``idx_tready``, had a second such reading (rows G3 to G5), which simulated its cases in a directed testbench of its own with the data bus driven as X, zero and random values between beats. The fix of G5, the reset opening every gate, had a third such reading, which worked power-up, each reset alone, release, scan shift and capture and the enable's glitch freedom cycle by cycle, ran the bench and the four-state reset run on the RTL and on run 18's final netlist patched by hand to the change, and found no failing case. Every finding below was checked against the plan, and the plan was changed where it failed. Bench runs are named by their ``+test`` argument (tb/giant_pip_tb.sv), flow runs by their record in runs/.
+The plan was read against the requirements by reviewers who had no part in it, and later by a second reading of cases. They worked concrete cases through the plan by hand and ran nothing. The change of the clock gating to a root idle gate (rows G1 and G2) had a reading of its own from the requirements and the changed plan, which worked cases cycle by cycle and simulated the case of G1. Its final form, with the beat registers' gate enabled by ``idx_tready``, had a second such reading (rows G3 to G5), which simulated its cases in a directed testbench of its own with the data bus driven as X, zero and random values between beats. The fix of G5, the reset opening every gate, had a third such reading, which worked power-up, each reset alone, release, scan shift and capture and the enable's glitch freedom cycle by cycle, ran the bench and the four-state reset run on the RTL and on run 18's final netlist patched by hand to the change, and found no failing case. The register block's change for a core reset (rows H1 and H2) had a reading of its own from the requirements and the changed plan, which swept a core reset across every kind of register access, with the register-port reset too and in scan mode, in directed simulations of the RTL and of a generic netlist, and found rows H3 to H5. Every finding below was checked against the plan, and the plan was changed where it failed. Bench runs are named by their ``+test`` argument (tb/giant_pip_tb.sv), flow runs by their record in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -147,3 +147,18 @@ The plan was read against the requirements by reviewers who had no part in it, a
      - serious
      - The fix of H1. The core holds ``ack_level`` and ``rdata_hold`` until the request falls, which a core reset no longer changes, so the read data is still from the acknowledge until ``reg_rdata`` has taken it.
      - ``make rtl-checks``: the ``resets`` run's read sweep of ``GROUPS`` and ``HOLD`` across the acknowledge's crossing, with a check on ``u_config.rdata_hold``, and ``make rtl-checks-test``. On the RTL before the fix the sweep fails at its first row group, and a copy of it that writes the predicate again after each reset made the check fire 13 cycles into the read.
+   * - H3
+     - The four-state reset run and the first-beat sweep write only ``ENABLE``, ``TREE`` or both before ``COMMIT``. With the lane controls now unknown until written, lane 0's pass bits are unknown, ``skip_tlast`` and then ``idx_tready`` go X in the four-state run, and the first-beat row group never drains, so its configuration write waits until the time-out. The four-state run also flagged ``reg_rdata`` unknown under the acknowledge of the first write of each configuration register, which returns the register's unknown power-up contents.
+     - serious
+     - Both hosts write ``TREE``, lane 0's ``LANE_CTRL`` and its four ``TERM_CTRL`` before ``COMMIT``, as the interface asks. The four-state run checks ``reg_rdata`` on reads only, since the interface leaves it unspecified for a write.
+     - ``make netlist-checks`` (four-state run on the RTL and the final netlist) and ``make first-beat``, with their ``-test`` targets.
+   * - H4
+     - ``reg_req`` is unknown until the register-port reset ends, and ``rst_n`` rises just after the third ``reg_clk`` edge. The core leaves its reset before the low request has passed the synchronizer, and the idle gate's enable is unknown for one cycle in a four-state run.
+     - minor
+     - The interface asks for ``reg_rst_n`` low for four ``reg_clk`` edges before ``rst_n`` rises, which the reading showed clean on the RTL and a generic netlist.
+     - The reading's own simulations. The bench and the four-state run keep to the rule.
+   * - H5
+     - A compare term whose masks accept every order, with its constants never written, gives unknown ``skip_tvalid`` in a four-state run, and the interface's list of registers to write before the first ``COMMIT`` left the constants out. The plan said the lane steps clear when the request falls, while they run out on their own.
+     - minor
+     - The list now includes constants A and B of every compare term, and the plan says how the lane steps end.
+     - None beyond the reading, since both are wording.

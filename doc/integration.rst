@@ -45,7 +45,7 @@ Resets and power-up
 
 ``rst_n`` resets the core and ``reg_rst_n`` the register port. Both are asynchronous and active low, and each enters a two-flop synchronizer in its own clock, so the clock of each must run during its reset.
 
-At power-up both resets must be applied, and ``reg_rst_n`` must have been low for at least three ``reg_clk`` edges before ``rst_n`` rises. ``rst_n`` must stay low for at least 8 ``clk`` cycles and ``reg_rst_n`` for at least 8 ``reg_clk`` cycles while ``clk`` runs. After a core reset the block holds ``idx_tready`` low until the host has written the configuration and ``COMMIT``. Later resets of either domain alone need no order.
+At power-up both resets must be applied, and ``reg_rst_n`` must have been low for at least four ``reg_clk`` edges before ``rst_n`` rises. ``rst_n`` must stay low for at least 8 ``clk`` cycles and ``reg_rst_n`` for at least 8 ``reg_clk`` cycles while ``clk`` runs. The configuration registers are unknown after power-up and keep their values over a later core reset. A core reset sets ``HOLD``, so the block holds ``idx_tready`` low until a ``COMMIT`` is performed after the reset, and the host reads ``HOLD`` to learn of one. Later resets of either domain, or of both, need no order.
 
 The synchronized core reset opens every clock gate directly, so the flops behind the gates are clocked during the reset whatever the gates' enable flops hold at power-up. In the four-state reset simulation of run 23's final netlist (``make netlist-checks``), ``idx_tready`` and ``skip_tvalid`` are low from the third ``clk`` edge after ``rst_n`` falls at power-up, as the interface specification gives. Run 18's netlist, before that change, left ``skip_tvalid`` unknown on the third edge.
 

@@ -176,7 +176,7 @@ A configuration write waits until no row group is loading, pruning or draining. 
 
 Reads, ``COMMIT`` and counter writes do not wait. A read of a configuration register returns the value last written. A counter write in the same cycle as an increment clears the counter, and the increment is lost.
 
-At power-up the configuration registers are unknown, so the host writes every one that its predicate needs (at least ``ENABLE``, ``TREE``, and ``LANE_CTRL`` and all four ``TERM_CTRL`` of every enabled lane) before its first ``COMMIT``.
+At power-up the configuration registers are unknown, so the host writes every one that its predicate needs (at least ``ENABLE``, ``TREE``, ``LANE_CTRL`` and all four ``TERM_CTRL`` of every enabled lane, and constants A and B of every compare term) before its first ``COMMIT``.
 
 Timing at the ports
 -------------------
@@ -200,7 +200,7 @@ A register access in flight during a core reset is performed exactly once. The c
 
 A register-port reset clears the ``reg_clk`` side: ``reg_ack`` and ``reg_rdata`` go to 0, and an access in progress is abandoned. The core sees the request fall and cancels the access if it has not been performed yet. A configuration write that was cancelled may already have set ``HOLD``. A request still high when the reset ends is taken as a new access. ``reg_rst_n`` must stay low for at least 8 ``reg_clk`` cycles while ``clk`` runs, which covers the request's fall into the core and the core's acknowledge returning to low, so the host may start a new access in the first ``reg_clk`` cycle after the release takes effect.
 
-At power-up the register port's state is unknown until ``reg_rst_n`` has taken effect, and the core would read an unknown request level. Both resets must therefore be applied at power-up, and ``reg_rst_n`` must have been low for at least three ``reg_clk`` edges before ``rst_n`` rises. A later reset of either domain, or of both, needs no order.
+At power-up the register port's state is unknown until ``reg_rst_n`` has taken effect, and the core would read an unknown request level. Both resets must therefore be applied at power-up, and ``reg_rst_n`` must have been low for at least four ``reg_clk`` edges before ``rst_n`` rises. A later reset of either domain, or of both, needs no order.
 
 A port in reset accepts nothing: ``idx_tready`` is low during a core reset and ``reg_ack`` stays low during a register-port reset.
 

@@ -87,7 +87,7 @@ Register port and clock crossing
 
 Every ``reg_`` input is captured by ``reg_clk`` port registers, which is what the 5 ns budget times, and ``reg_ack`` and ``reg_rdata`` come from ``reg_clk`` flops. The request is registered twice in ``reg_clk``, in its port register and in ``req_held``, which forwards it, and only ``req_held`` crosses into ``clk``, through a two-flop synchronizer. The registered fields are held by the host until the acknowledge returns, and the core samples them once, in the first cycle it sees the request. They have been stable for at least two ``clk`` cycles by then, and their paths are bounded by a maximum delay of one ``clk`` period. The acknowledge is a level that crosses back through a two-flop synchronizer, and the read data is held in ``clk`` registers while the acknowledge is high and loaded into ``reg_rdata`` on the edge where the synchronized acknowledge rises. Every register lives in ``clk``. The ``reg_clk`` side forwards a request only until its acknowledge arrives, and forwards a new one only once the core's acknowledge is low again. The host's own handshake then runs against ``reg_ack``, which the ``reg_clk`` side holds until ``reg_req`` falls and the core is idle, so the core never acknowledges an access that the host has already finished.
 
-The core's side of the handshake (the request synchronizer, the pending access, the lane steps and the acknowledge) has no reset and clears only when the request falls. A core reset therefore neither cancels nor repeats an access. The core performs nothing while it is in reset, so an access that it has seen is performed exactly once, before the reset takes effect or after its release, and a lane window access that is already on the configuration bus runs to its end during the reset. This is what keeps the read data still from the acknowledge until ``reg_rdata`` has taken it. If the core cleared its side, it would perform the access again after the reset and could reload the read data under an acknowledge that is already crossing, and a repeated ``COMMIT`` would clear the ``HOLD`` that the reset set.
+The core's side of the handshake (the request synchronizer, the pending access and the acknowledge) has no reset and clears only when the request falls, and the three lane steps, which have no reset either, run out on their own. A core reset therefore neither cancels nor repeats an access. The core performs nothing while it is in reset, so an access that it has seen is performed exactly once, before the reset takes effect or after its release, and a lane window access that is already on the configuration bus runs to its end during the reset. This is what keeps the read data still from the acknowledge until ``reg_rdata`` has taken it. If the core cleared its side, it would perform the access again after the reset and could reload the read data under an acknowledge that is already crossing, and a repeated ``COMMIT`` would clear the ``HOLD`` that the reset set.
 
 A configuration write sets ``HOLD`` as soon as the core sees it and then waits for the row groups to drain. Setting ``HOLD`` first is what lets the write complete under a stream that offers row groups back to back.
 
@@ -102,7 +102,7 @@ Each reset pin passes through a two-flop synchronizer in its own domain, and ``s
 
 The core reset takes effect at the latest on the third ``clk`` edge after ``rst_n`` falls: up to two edges through the synchronizer and one edge at which the flops see it. Every pipeline of the stream is cleared in that one edge, because its control registers have a synchronous reset. The synchronized reset also opens the idle gate directly, not only through its enable flop, so the registers behind the gates clear on the same edge as the free ones. This matters at power-up, when the enable flop is unknown until the reset reaches it. Through the flop alone the gate opened one edge late, and run 18's four-state netlist run showed ``skip_tvalid`` unknown on the third edge. We ask for 8 cycles, which leaves room for a pin that falls just after an edge.
 
-At power-up the core's side of the handshake is unknown until the register-port reset has cleared ``req_held`` and the low request has passed the synchronizer, three ``clk`` edges later, and a lane step left over from power-up runs out within three more. The interface therefore asks for ``reg_rst_n`` to act before ``rst_n`` rises. A leftover lane step can only write a lane's configuration, which is unknown at power-up anyway.
+At power-up the core's side of the handshake is unknown until the register-port reset has cleared ``req_held`` on the third ``reg_clk`` edge and the low request has passed the synchronizer, three ``clk`` edges later, and a lane step left over from power-up runs out within three more. The interface therefore asks for ``reg_rst_n`` to be low for four ``reg_clk`` edges before ``rst_n`` rises, which leaves one ``reg_clk`` period for those ``clk`` edges. A leftover lane step can only write a lane's configuration, which is unknown at power-up anyway.
 
 The register-port reset must also cancel an access that waits in the core. It takes effect on the ``reg_clk`` side within three ``reg_clk`` edges and clears the registered request. The request's fall reaches the core within three ``clk`` cycles (under 3 ns), and the core drops its acknowledge in the next cycle, well inside one more ``reg_clk`` cycle. The acknowledge synchronizer is held in reset meanwhile, so by the fifth ``reg_clk`` edge the core is idle and no stale acknowledge can reach the host. We ask for 8 ``reg_clk`` cycles.
 

@@ -78,6 +78,7 @@ module reset_xsim_tb;
     integer reg_released_at = -1;
     reg     core_check = 1'b0;
     reg     reg_check = 1'b0;
+    reg     reading = 1'b0;
     reg     core_window = 1'b0;
     reg     reg_window = 1'b0;
     reg [8*40-1:0] phase = "reset";
@@ -131,10 +132,12 @@ module reset_xsim_tb;
             report_x("reg_ack", reg_ack);
         if (reg_window && reg_rdata !== 32'd0)
             report_x("reg_rdata", reg_rdata);
+        // reg_rdata of a write is unspecified, and the first write of a
+        // configuration register returns its unknown power-up contents
         if (reg_check) begin
             if (^reg_ack === 1'bx)
                 report_x("reg_ack", reg_ack);
-            if (reg_ack === 1'b1 && ^reg_rdata === 1'bx)
+            if (reg_ack === 1'b1 && reading && ^reg_rdata === 1'bx)
                 report_x("reg_rdata", reg_rdata);
         end
     end
@@ -207,6 +210,7 @@ module reset_xsim_tb;
         integer      waited;
         begin
             @(negedge reg_clk);
+            reading = ~write;
             reg_we = write;
             reg_addr = addr;
             reg_wdata = wdata;
@@ -301,6 +305,7 @@ module reset_xsim_tb;
     // Nodes 0, 3 and 4 pass their left input, so the root carries lane 0 alone
     localparam [31:0] TREE_LANE0 = 32'h0000_0282;
     integer waited;
+    integer term;
 
     initial begin
         wait (core_check && reg_check);
@@ -312,6 +317,9 @@ module reset_xsim_tb;
         reg_expect(10'h001, 32'd1);
         reg_access(1'b1, 10'h002, 32'd1);
         reg_access(1'b1, 10'h003, TREE_LANE0);
+        reg_access(1'b1, 10'h100, 32'd0);
+        for (term = 0; term < 4; term = term + 1)
+            reg_access(1'b1, 10'h104 + term, 32'd0);
         reg_access(1'b1, 10'h001, 32'd1);
         reg_expect(10'h002, 32'd1);
         reg_expect(10'h001, 32'd0);

@@ -58,7 +58,7 @@ module first_beat_tb;
     endtask
 
     reg [31:0] word;
-    integer k, wait_cycles, failures, trials;
+    integer k, wait_cycles, failures, trials, term;
     integer lane_number;
 
     initial begin
@@ -73,6 +73,10 @@ module first_beat_tb;
             rst_n = 1;
             repeat (20) @(posedge clk);
             reg_access(1, 10'h002, 32'h1, word);      // ENABLE lane 0
+            reg_access(1, 10'h003, 32'h0, word);      // TREE
+            reg_access(1, 10'h100, 32'h0, word);      // lane 0 LANE_CTRL
+            for (term = 0; term < 4; term = term + 1)
+                reg_access(1, 10'h104 + term, 32'h0, word);
             reg_access(1, 10'h001, 32'h1, word);      // COMMIT
             repeat (40) @(posedge clk);
             accept_cycle = -1;
