@@ -13,6 +13,12 @@ module sram_enable_monitor #(
     input logic                 clk,
     input logic                 rst_n,
     input logic                 scan_mode,
+    input logic                 reg_clk,
+    input logic                 reg_req,
+    input logic                 reg_ack,
+    input logic                 reg_we,
+    input logic [9:0]           reg_addr,
+    input logic [31:0]          reg_wdata,
     input logic                 idx_tvalid,
     input logic                 idx_tready,
     input logic                 idx_tlast,
@@ -86,26 +92,69 @@ module sram_enable_monitor #(
 
     // Flops are read on whatever pin the netlist gives, so each one's polarity is
     // taken from its value in a core reset, which clears every one of them
-    logic [LANES-1:0]   enable_polarity;
     logic               prune_go_polarity;
     logic [LANES-1:0]   read_page_polarity;
     logic [LANES-1:0]   write_valid_polarity;
-    logic [8*LANES-1:0] term_kind_polarity;
     bit                 calibrated = 0;
 
     always @(posedge clk) begin
         if (rst_edges == 4) begin
-            if (calibrated && (enable_polarity != enable_flop || prune_go_polarity != prune_go_flop
-                               || read_page_polarity != read_page_flop || write_valid_polarity != write_valid_flop
-                               || term_kind_polarity != term_kind_flop))
+            if (calibrated && (prune_go_polarity != prune_go_flop || read_page_polarity != read_page_flop
+                               || write_valid_polarity != write_valid_flop))
                 violation("a probed flop took another value in this core reset");
-            enable_polarity <= enable_flop;
             prune_go_polarity <= prune_go_flop;
             read_page_polarity <= read_page_flop;
             write_valid_polarity <= write_valid_flop;
-            term_kind_polarity <= term_kind_flop;
             calibrated <= 1;
         end
+    end
+
+    // ENABLE and TERM_CTRL have no reset, so their polarity is taken from the
+    // word of the first acknowledged write, and later writes are checked against it.
+    // The host holds its fields from reg_req to reg_ack, so they are taken where
+    // reg_req is first seen high, on the rising edge, away from the bench's edge.
+    logic [LANES-1:0]   enable_polarity;
+    logic [8*LANES-1:0] term_kind_polarity;
+    logic [LANES-1:0]   enable_known = '0;
+    logic [8*LANES-1:0] term_kind_known = '0;
+    logic               reg_req_before = 0;
+    logic               reg_ack_before = 0;
+    logic               access_we;
+    logic [9:0]         access_addr;
+    logic [31:0]        access_wdata;
+
+    always @(posedge reg_clk) begin : configuration_writes
+        int lane;
+        int offset;
+        int bit_index;
+        if (reg_req && !reg_req_before) begin
+            access_we = reg_we;
+            access_addr = reg_addr;
+            access_wdata = reg_wdata;
+        end
+        if (reg_ack && !reg_ack_before && access_we) begin
+            if (access_addr == 10'h002)
+                for (int l = 0; l < LANES; l++) begin
+                    if (enable_known[l] && (enable_flop[l] ^ enable_polarity[l]) != access_wdata[l])
+                        violation($sformatf("ENABLE bit %0d holds another value than its write", l));
+                    enable_polarity[l] <= enable_flop[l] ^ access_wdata[l];
+                    enable_known[l] <= 1;
+                end
+            lane = (int'(access_addr) - 'h100) / 'h40;
+            offset = (int'(access_addr) - 'h100) % 'h40;
+            if (access_addr >= 10'h100 && lane < LANES && offset >= 'h04 && offset < 'h08)
+                for (int b = 0; b < 2; b++) begin
+                    bit_index = 8 * lane + 2 * (offset - 'h04) + b;
+                    if (term_kind_known[bit_index]
+                        && (term_kind_flop[bit_index] ^ term_kind_polarity[bit_index]) != access_wdata[b])
+                        violation($sformatf("lane %0d TERM_CTRL[%0d] holds another kind than its write", lane,
+                                            offset - 'h04));
+                    term_kind_polarity[bit_index] <= term_kind_flop[bit_index] ^ access_wdata[b];
+                    term_kind_known[bit_index] <= 1;
+                end
+        end
+        reg_req_before <= reg_req;
+        reg_ack_before <= reg_ack;
     end
 
     wire [LANES-1:0]   enable = enable_flop ^ enable_polarity;
@@ -135,6 +184,8 @@ module sram_enable_monitor #(
             foreach (lane_group[l])
                 lane_group[l] = port_group;
         end else if (calibrated && idx_tvalid && idx_tready) begin
+            if (idx_lane < LANES && !enable_known[idx_lane])
+                violation($sformatf("beat for lane %0d before any write of its ENABLE bit", idx_lane));
             if (idx_lane < LANES && enable[idx_lane])
                 loaded[idx_lane][slot(port_group)]++;
             if (idx_tlast) begin

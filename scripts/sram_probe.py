@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Writes the top of the SRAM enable check: the project's testbench and the monitor,
-wired to the design's SRAM pins and a few reset flops, in the RTL or in a netlist."""
+wired to the design's SRAM pins, a few flops and the register port, in the RTL or in a netlist."""
 
 import argparse
 import re
@@ -72,6 +72,12 @@ def write_top(names, out):
         "clk": "bench.clk",
         "rst_n": "bench.rst_n",
         "scan_mode": "bench.scan_mode",
+        "reg_clk": "bench.reg_clk",
+        "reg_req": "bench.reg_req",
+        "reg_ack": "bench.reg_ack",
+        "reg_we": "bench.reg_we",
+        "reg_addr": "bench.reg_addr",
+        "reg_wdata": "bench.reg_wdata",
         "idx_tvalid": "bench.idx_tvalid",
         "idx_tready": "bench.idx_tready",
         "idx_tlast": "bench.idx_tlast",
