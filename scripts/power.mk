@@ -81,11 +81,18 @@ $(POWER_NETLIST)/obj/power_bench: $(NETLIST) $(POWER_DIR)/cells.v $(POWER_BENCH)
 	  || { tail -n 20 $(@D)/../build.log; exit 1; }
 	touch $@
 
+# OpenSTA's read_vcd takes the identifier of a real variable that begins with
+# '#' for a time stamp and stops on it, so the bench's real variables, which
+# drive no cell, are left out of the dumps.
+POWER_VCD_REALS_OUT = sed -e '/^ *\$$var real /d' -e '/^r/d'
+
 $(POWER_NETLIST)/%.vcd: $(POWER_NETLIST)/obj/power_bench $(POWER_RTL_LOGS)
 	window="$$($(POWER_SCRIPT) window --run $* --sdc constraints/func.sdc $(POWER_RTL_LOGS))" && \
 	  $(POWER_SIM) +test=$* $$window +power_dump=$@.run > $(@:.vcd=.log) 2>&1 && \
 	  $(POWER_SCRIPT) check-run --rtl $(POWER_DIR)/rtl/$*.log --gates $(@:.vcd=.log) $$window
-	mv $@.run $@
+	$(POWER_VCD_REALS_OUT) $@.run > $@.reals_out
+	mv $@.reals_out $@
+	rm $@.run
 
 # The check must refuse an idle run whose clock gates are all held open, and that
 # run must draw more than the real one, since the design may fail the ratios anyway.
@@ -100,8 +107,10 @@ power-ratios-test: power-activity
 	  > $(POWER_OPEN)/build.log 2>&1 || { tail -n 20 $(POWER_OPEN)/build.log; exit 1; }
 	window="$$($(POWER_SCRIPT) window --run idle --sdc constraints/func.sdc $(POWER_RTL_LOGS))" && \
 	  $(POWER_OPEN)/obj/power_bench +verbose +period_ns=$(POWER_CLK_NS) +test=idle $$window \
-	  +power_dump=$(POWER_OPEN)/idle.vcd > $(POWER_OPEN)/idle.log 2>&1 && \
+	  +power_dump=$(POWER_OPEN)/idle.vcd.run > $(POWER_OPEN)/idle.log 2>&1 && \
 	  $(POWER_SCRIPT) check-run --rtl $(POWER_DIR)/rtl/idle.log --gates $(POWER_OPEN)/idle.log $$window
+	$(POWER_VCD_REALS_OUT) $(POWER_OPEN)/idle.vcd.run > $(POWER_OPEN)/idle.vcd
+	rm $(POWER_OPEN)/idle.vcd.run
 	-ACTIVITY_IDLE=$(POWER_NETLIST)/idle.vcd $(POWER_CHECK) > $(POWER_OPEN)/real.log
 	set -o pipefail; if ACTIVITY_IDLE=$(POWER_OPEN)/idle.vcd $(POWER_CHECK) | tee $(POWER_OPEN)/power_ratios.log; then \
 	  echo "power_ratios passed an idle run with every clock gate open"; exit 1; \
