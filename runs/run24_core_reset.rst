@@ -83,8 +83,10 @@ ECO's clock pass had taken that driver to LVT and reported 7 pins still over
 its own 55 ps at TT. Taking the branch driver above it to LVT as well moves the
 worst pin from 64.02 to 63.95 ps in a trial on the final database, so the wire
 dominates, and only a shorter leaf net or a routing ECO can meet 60 ps. Neither
-was made. signoff/pending now lists the item, which makes the verdict SIGNOFF
-OPEN.
+was made. signoff/pending now lists the item (commit ``e75f1dd``), and
+``signoff run --record`` at that commit gave::
+
+  SIGNOFF OPEN giant_pip (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, record
 
 =========================  ========================================  ======================
 check                      run 24                                    run 23
