@@ -83,7 +83,15 @@ ECO's clock pass had taken that driver to LVT and reported 7 pins still over
 its own 55 ps at TT. Taking the branch driver above it to LVT as well moves the
 worst pin from 64.02 to 63.95 ps in a trial on the final database, so the wire
 dominates, and only a shorter leaf net or a routing ECO can meet 60 ps. Neither
-was made. signoff/pending now lists the item (commit ``e75f1dd``), and
+was made. The net feeds head registers of nodes 0, 3 and 4 (x = 89, 120 to
+130 and 194 to 200 um) and the port register ``u_loader.wr_hit[4]``, although
+flow/cts.mk asks the tree builder for clusters of 40 um. The port step took the
+leaf's driver to BUFx12 and moved it above the branch and back::
+
+  leaf clkbuf_leaf_10_clk_core_regs of late port register u_loader.wr_hit[2]$_SDFF_PP0_ fed from above clkbuf_2_0__f_clk_core_regs
+  leaf clkbuf_leaf_10_clk_core_regs back below clknet_2_0__leaf_clk_core_regs, u_loader.wr_hit[4]$_SDFF_PP0_ 40.7 ps early
+
+Which step left the sinks that far apart was not traced. signoff/pending now lists the item (commit ``e75f1dd``), and
 ``signoff run --record`` at that commit gave::
 
   SIGNOFF OPEN giant_pip (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, record
