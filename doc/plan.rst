@@ -164,7 +164,7 @@ layers and rules                       estimated on M5; the root nets get the bu
 
 The tree is balanced across gated and free branches, and the port registers of both streams stay within 30 ps of the mean clock arrival. The tree builder would put the SRAMs on a macro tree of their own, clocked well ahead of the flops that feed them, so their clock pins are taken off before the tree is built and hung afterwards on their lane's tree, at the level of the branch net above the leaf nearest the pin (``flow/post_cts_hang.tcl``). Each SRAM has a clock buffer of its own, placed by that branch's driver and fed from the net above it, because a macro's clock pin (25 fF) and its wire on the branch net itself slowed every leaf below it (run 11 missed the clock slew limit and hold there). A stream port register more than 25 ps early at SS then gets a clock buffer of its own (``flow/port_skew.tcl``). For one more than 25 ps late, its leaf buffer is fed from the net one level higher, which takes one buffer's delay off the whole leaf. A raised leaf whose port registers then come out early goes back, and the registers that were late on it get a buffer of their own fed from the leaf's input net. A buffer of its own for every late register instead loaded one writer branch with 175 buffers (142 ps of slew, run 16). A branch buffer (BUFx8 or BUFx10) on a late port register's path that switches slower than 70 ps at SS goes up to BUFx12, before the rounds and again after them, since the rounds' own buffers load its net too (run 21's placement: 67 ps before the rounds, 98 ps after, with 178 registers late below it). The loader's write registers are the only registers behind the beat gate, on a short and lightly loaded branch that the extracted wires make about 12 ps faster against the mean than the placement estimate shows (run 20: -23.6 ps at the tree, -36.3 ps routed). So when a gated branch holds port registers alone and its earliest one is more than half the 25 ps early, its root buffer is cut to BUFx4 (run 22: the write registers at -9.1 ps at the tree). The timing repair that follows must leave the tree as built, so every clock net driver is ``dont_touch`` while it runs (``flow/clock_cells.tcl``). In run 17 the repair swapped five trunk buffers to LVT after the port step, which moved the mean arrival 34 ps and left the port registers up to 53 ps from it.
 
-The global router keeps only the non-leaf clock nets on M4 to M7, so a leaf net runs on M2 and M3 like a signal. The tree builder left some leaf buffers tens of microns from their flops (lane 4's constant word leaves, about 50 um), and those leaves broke the clock slew limit in run 14. After the tree, a leaf buffer more than 10 um from the centre of its flops moves there (``flow/leaf_place.tcl``), so the longer wire lies on the net above it, on the clock layers.
+The global router keeps only the non-leaf clock nets on M4 to M7, so a leaf net runs on M2 and M3 like a signal. The tree builder left some leaf buffers tens of microns from their flops (lane 4's constant word leaves, about 50 um), and those leaves broke the clock slew limit in run 14. After the tree, a leaf buffer more than 10 um from the centre of its flops moves there (``flow/leaf_place.tcl``), so the longer wire lies on the net above it, on the clock layers. The builder's clusters can also come out far wider than the 40 um asked of it (run 24: 20 flops of three merge nodes over 111 um under one buffer, 64 ps of slew at TT). So before that move a leaf net whose flops span more than 60 um (half perimeter) is cut at the widest gap along its longer side, and each part beyond the first gets a copy of the leaf buffer fed from the same net, which keeps the tree's depth (``flow/leaf_split.tcl``).
 
 The last setup violations are fixed on the routed database (``make eco``): ``flow/eco.tcl`` swaps RVT cells on the paths short of setup to their LVT twins, which share their footprint, so no wire moves. Then ``flow/eco_clock.tcl`` swaps the clock driver of any leaf that switches slower than 55 ps at TT to LVT. At SS with the extracted wires, a stream port register more than 20 ps later than the mean arrival gets its leaf's clock driver swapped to LVT, and the driver one level up in the next round if it is still late, for up to three rounds. A round's swap that leaves a port register more than 20 ps early is taken back. When a round costs setup, each of its swaps is tried alone and only those that cost setup go back (run 20 took back a whole round for the writer branch's swap, and with it the loader branch's). Last it swaps the clock driver of any register or SRAM that captures a path within 2 ps of hold to LVT. An earlier capture edge fixes hold without a new cell. LVT cells left on paths that are still short then go back to RVT, and any swap that costs setup is taken back. Hold buffers would need new wires. A routing ECO that added them while keeping every other wire stopped in detailed routing in three tries (DRT-1231 on a scan-enable pin of a net it had not touched, runs 11 and 12), so it was taken out of the flow, and hold is met by the tree and by these swaps.
 

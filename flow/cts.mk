@@ -17,6 +17,11 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7
 export CTS_CLUSTER_SIZE       = 20
 export CTS_CLUSTER_DIAMETER   = 40
 
+# A leaf net whose flops span more than this (half perimeter) is cut in parts,
+# each with a copy of its buffer (leaf_split.tcl). Leaf nets run on M2 and M3,
+# and 126 um of them gave 64 ps of slew at TT in run 24.
+export LEAF_MAX_SPAN_UM       = 60
+
 # A leaf clock buffer further than this from the centre of its flops moves to
 # them (leaf_place.tcl), since leaf nets are routed on M2 and M3
 export LEAF_MAX_OFFSET_UM     = 10

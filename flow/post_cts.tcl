@@ -3,6 +3,7 @@
 set block [ord::get_db_block]
 
 source $::env(GIANT_PIP_FLOW_DIR)/post_cts_hang.tcl
+source $::env(GIANT_PIP_FLOW_DIR)/leaf_split.tcl
 source $::env(GIANT_PIP_FLOW_DIR)/leaf_place.tcl
 source $::env(GIANT_PIP_FLOW_DIR)/scan_restitch.tcl
 

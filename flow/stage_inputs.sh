@@ -17,7 +17,7 @@ declare -A inputs=(
   [synth]="$(sed -e 's/#.*//' rtl/files.f) rtl/files.f constraints/flow.sdc constraints/common.sdc flow/config.mk flow/cells.mk"
   [floorplan]="flow/size_floorplan.tcl flow/scan_swap.tcl flow/macro_plan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/set_rc.tcl"
   [place]="flow/scan_stitch.tcl flow/repair_place.tcl"
-  [cts]="flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/post_cts_hang.tcl flow/leaf_place.tcl flow/scan_restitch.tcl flow/port_skew.tcl flow/clock_cells.tcl"
+  [cts]="flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl flow/post_cts_hang.tcl flow/leaf_split.tcl flow/leaf_place.tcl flow/scan_restitch.tcl flow/port_skew.tcl flow/clock_cells.tcl"
   [route]="flow/route.mk flow/pre_route.tcl flow/route_done.tcl flow/clock_cells.tcl"
   [final]="flow/route.mk"
 )
