@@ -43,7 +43,7 @@ stop after the tree (propagated clocks, placement parasitics), as does
 run 13, whose row is its variant ``rootgate3`` with the flow's own figures, and run 15, stopped in global route; run 8 was
 stopped in repair and shows its figures before repair, as does run 10, and
 run 9's overflow is that of a trial global route of its tree. Run 16's row is its variant ``rootgate5`` at global route, with the flow's own
-figures. Runs 11, 12, 14 and 17 to 24 are routed (run 22 is a trial from
+figures. Runs 11, 12, 14 and 17 to 25 are routed (run 22 is a trial from
 run 21's placement), and their figures are sign-off's, with extracted parasitics,
 after the ECOs; its DRC count is the router's and the deck's markers outside
 the rules that stock blocks break. Overflow is otherwise the
@@ -77,6 +77,7 @@ Run  Stage      WNS (ps)  TNS (ps)  Hold (ps)  Overflow      DRC  Cell area (um2
 22   sign-off   +5.1      0.0       +2.2       0 / 0         0    9,609 + 12,640
 23   sign-off   +5.1      0.0       +2.2       0 / 0         0    9,609 + 12,640
 24   sign-off   +5.7      0.0       +4.2       0 / 0         0    9,671 + 12,640
+25   sign-off   +6.0      0.0       +3.7       0 / 0         0    9,701 + 12,640
 ===  =========  ========  ========  =========  ============  ===  ===============
 
 The cell area is standard cells without taps, then the SRAMs. Runs 1 to 3
@@ -163,9 +164,12 @@ stream port registers' spread and a trial of the port step's fix on run
 check passing but the two probes, and the same figures as run 22. ``run24_core_reset.rst``
 records the rebuild of commit ``ccb3496``, with the register block kept over
 a core reset: SIGNOFF OPEN, the clock pin slew at TT missing on three pins of
-one long leaf net, and every own check passing but the two probes.
+one long leaf net, and every own check passing but the two probes. ``run25_leaf_split.rst``
+records the rebuild of commit ``9ff2f24``, whose tree stage cuts leaf clock
+nets wider than 60 um: SIGNOFF PASS, and every own check passing but the two
+probes.
 
-``route.png`` shows run 24: SRAMs in grey, cells in blue, M4 wires in
+``route.png`` shows run 25: SRAMs in grey, cells in blue, M4 wires in
 green and M5 in red.
 
 ``place.png`` shows run 6: SRAM obstructions in grey, cell outlines in
