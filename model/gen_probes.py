@@ -250,6 +250,115 @@ def latency_tree(rng, lanes, family):
     return random_tree(rng, lanes)
 
 
+# Latency grid: every lane holds n pages of r rows every s rows, lane l
+# starting shift * l rows after lane 0, with no term, so every page passes.
+# Unless the shift is a multiple of the period, no two lanes end a page at the
+# same row and the root takes one token per page and lane. The page counts run
+# past those at which a lane stalls. Each shard takes every shards-th layout.
+GRID_BASE = 1000
+GRID_PAGES = range(2, 19)
+GRID_SIZES = range(1, 41)
+GRID_GAPS = range(0, 9)
+GRID_GROUPS = 40
+
+
+def grid_trees(lanes):
+    root = 2 * (len(TREE_NODES[lanes]) - 1)
+    return {"intersect": uniform_tree(lanes, INTERSECT), "union": uniform_tree(lanes, UNION),
+            "root-union": uniform_tree(lanes, INTERSECT) | UNION << root,
+            "root-intersect": uniform_tree(lanes, UNION) & ~(3 << root), "workload": workload_tree(lanes)}
+
+
+def grid_beats(layout):
+    """Beats of a layout, page by page across the lanes"""
+    beats = []
+    for number in range(max(len(pages) for pages in layout.values())):
+        for lane, pages in layout.items():
+            if number < len(pages):
+                beats.append(encode_beat(lane, number, flag_page(pages[number][0], pages[number][1], True)))
+    return [(int(n == len(beats) - 1), tdata) for n, tdata in enumerate(beats)]
+
+
+def grid_cases(shard, shards, lanes):
+    out = []
+    index = 0
+    for tree_name, tree in grid_trees(lanes).items():
+        layouts = []
+        for pages in GRID_PAGES:
+            for size in GRID_SIZES:
+                for gap in GRID_GAPS:
+                    for shift in range(1, size + gap + 1):
+                        if index % shards == shard - 1:
+                            layouts.append((pages, size, size + gap, shift))
+                        index += 1
+        for first in range(0, len(layouts), GRID_GROUPS):
+            writes, pip = configure(lanes, (1 << lanes) - 1, tree, (0, []))
+            groups, skips, labels = [], [], []
+            base = GRID_BASE
+            for pages, size, period, shift in layouts[first:first + GRID_GROUPS]:
+                group = grid_beats(shifted_layout(lanes, pages, size, period,
+                                                  [base + shift * lane for lane in range(lanes)]))
+                skip = pip.row_group(group)
+                base += period * pages + shift * lanes + GRID_BASE
+                if len(skip) > 1:
+                    groups.append(group)
+                    skips.append(skip)
+                    labels.append("grid-%s %d pages of %d rows every %d, lane l starting at row %dl"
+                                  % (tree_name, pages, size, period, shift))
+            if groups:
+                out.append((writes, groups, skips, labels))
+    return out
+
+
+# Uneven layouts around the grid: each lane with its own page size, gap and
+# first row, near one size or drawn apart, and up to two pages short, every
+# page passing, under the grid's trees
+UNEVEN_CASES = 120
+
+
+def uneven_layout(rng, lanes, base):
+    pages = rng.randint(6, 18)
+    near = rng.random() < 0.5
+    size = rng.randint(1, 40)
+    gap = rng.randint(0, 8)
+    layout = {}
+    detail = []
+    for lane in range(lanes):
+        if near:
+            lane_size = max(size + rng.randint(-2, 2), 1)
+            lane_gap = max(gap + rng.randint(-1, 1), 0)
+        else:
+            lane_size = rng.randint(1, 40)
+            lane_gap = rng.randint(0, 8)
+        shift = rng.randint(0, 60)
+        count = max(pages - rng.randint(0, 2), 1) if rng.random() < 0.3 else pages
+        layout[lane] = [(base + shift + (lane_size + lane_gap) * n, lane_size) for n in range(count)]
+        detail.append("L%d %d pages of %d rows every %d from row %d" % (lane, count, lane_size,
+                                                                         lane_size + lane_gap, shift))
+    return layout, ", ".join(detail)
+
+
+def uneven_cases(seed, lanes, groups):
+    rng = random.Random(seed)
+    trees = grid_trees(lanes)
+    out = []
+    for _ in range(UNEVEN_CASES):
+        tree_name = rng.choice(sorted(trees))
+        writes, pip = configure(lanes, (1 << lanes) - 1, trees[tree_name], (0, []))
+        row_groups, skips, labels = [], [], []
+        for number in range(groups):
+            layout, detail = uneven_layout(rng, lanes, GRID_BASE + 4000 * number)
+            group = grid_beats(layout)
+            skip = pip.row_group(group)
+            if len(skip) > 1:
+                row_groups.append(group)
+                skips.append(skip)
+                labels.append("uneven-%s %s" % (tree_name, detail))
+        if row_groups:
+            out.append((writes, row_groups, skips, labels))
+    return out
+
+
 def configure(lanes, enable, tree, test):
     writes = config_writes(lanes, enable, tree, {lane: test for lane in range(lanes)})
     pip = Pip(lanes)
@@ -301,7 +410,8 @@ def null_group_case(rng):
 # and no term, under each tree. Lane l of a shifted layout starts at row 3l,
 # so 16 of 20 rows give 2 boundaries per lane and period, 19 of 20 a one-row
 # hole per lane that intersect turns into a range per lane and period, and 1
-# of 20 the same for union.
+# of 20 the same for union. Under root-intersect the 1 of 20 layout gives no
+# range at all, because the root's two sides never share a row.
 def prune_layouts(rng, lanes):
     """Layouts by name, each with a description of its draw."""
     layouts = {}
@@ -328,8 +438,7 @@ def prune_cases(seed, lanes, kind):
         trees = {"workload": workload_tree(lanes)}
         layouts = {"segments": (segment_layouts(rng, lanes), "")}
     else:
-        trees = {"union": uniform_tree(lanes, UNION), "intersect": uniform_tree(lanes, INTERSECT),
-                 "workload": workload_tree(lanes)}
+        trees = grid_trees(lanes)
         layouts = prune_layouts(rng, lanes)
     out = []
     for layout_name, (layout, detail) in layouts.items():
@@ -390,15 +499,21 @@ def write_cases(directory, kind, lanes, seed, cases):
 
 def main():
     parser = argparse.ArgumentParser(description="row groups of the latency and prune probes")
-    parser.add_argument("kind", choices=("latency", "latency-shared", "prune", "prune-workload"))
+    parser.add_argument("kind", choices=("latency", "latency-shared", "latency-grid", "latency-uneven", "prune",
+                                         "prune-workload"))
     parser.add_argument("directory")
     parser.add_argument("--lanes", type=int, default=6, choices=sorted(TREE_NODES))
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--cases", type=int, default=40)
     parser.add_argument("--groups", type=int, default=8, help="row groups per latency case")
+    parser.add_argument("--shards", type=int, default=20, help="shards of the latency grid, --seed picks one")
     args = parser.parse_args()
 
-    if args.kind.startswith("latency"):
+    if args.kind == "latency-grid":
+        cases = grid_cases(args.seed, args.shards, args.lanes)
+    elif args.kind == "latency-uneven":
+        cases = uneven_cases(args.seed, args.lanes, args.groups)
+    elif args.kind.startswith("latency"):
         cases = latency_cases(args.seed, args.lanes, args.cases, args.groups, args.kind == "latency-shared")
     else:
         cases = prune_cases(args.seed, args.lanes, args.kind)

@@ -2,6 +2,7 @@
 """Range latency and prune time of the probe row groups, from the bench log and the reference model."""
 
 import argparse
+import bisect
 import glob
 import os
 import re
@@ -52,7 +53,8 @@ def read_info(directory):
 
 def model_groups(directory, info):
     """Per row group: skip list, closing reads (edges after E0), pages, layout and tree."""
-    prefixes = sorted(path[:-len(".cfg.hex")] for path in glob.glob(os.path.join(directory, "case_*.cfg.hex")))
+    prefixes = sorted((path[:-len(".cfg.hex")] for path in glob.glob(os.path.join(directory, "case_*.cfg.hex"))),
+                      key=lambda prefix: int(prefix.rsplit("_", 1)[1]))
     if not prefixes:
         raise ProbeError("no cases in %s" % directory)
     groups = []
@@ -137,6 +139,11 @@ def observed_groups(events, expected, lanes):
     if len(lists) != len(expected):
         raise ProbeError("%d skip lists on the port, the cases hold %d" % (len(lists), len(expected)))
 
+    read_edges = [event[-1] for event in events["read"]]
+    held_edges = [edge for (edge,) in events["held"]]
+    root_edges = [edge for (edge,) in events["root"]]
+    if any(edges != sorted(edges) for edges in (read_edges, held_edges, root_edges)):
+        raise ProbeError("probe lines out of edge order")
     groups = []
     for number, (model, start, beats) in enumerate(zip(expected, starts, lists)):
         seen = [span for _, span in beats[:-1]]
@@ -145,14 +152,20 @@ def observed_groups(events, expected, lanes):
         end = beats[-1][0]
         following = starts[number + 1] if number + 1 < len(starts) else None
         reads = [[] for _ in range(lanes)]
-        for lane, page, edge in events["read"]:
-            if start < edge and (following is None or edge <= following):
-                reads[lane].append((page, edge))
-        held = [edge for (edge,) in events["held"] if start < edge <= end]
-        root = [edge for (edge,) in events["root"] if start < edge <= end]
+        for lane, page, edge in between(events["read"], read_edges, start, following):
+            reads[lane].append((page, edge))
+        held = [edge for (edge,) in between(events["held"], held_edges, start, end)]
+        root = [edge for (edge,) in between(events["root"], root_edges, start, end)]
         groups.append(dict(model, start=start, end=end, beats=beats[:-1], reads=reads, held=held, root=root,
                            behind=max(groups[-1]["end"] - start, 0) if groups else 0))
     return groups
+
+
+def between(events, edges, after, until):
+    """Events with after < edge <= until, from events logged in edge order"""
+    first = bisect.bisect_right(edges, after)
+    last = len(edges) if until is None else bisect.bisect_right(edges, until)
+    return events[first:last]
 
 
 def lane_stalls(group, lanes):
@@ -185,6 +198,7 @@ def latency(args):
     over = 0
     excluded = 0
     measured = 0
+    empty = 0
     for number, group in enumerate(groups):
         stalled = lane_stalls(group, lanes)
         if group["held"]:
@@ -204,17 +218,20 @@ def latency(args):
             if late is None or cycles > late["cycles"]:
                 late = dict(cycles=cycles, position=position, span=span, edge=edge - group["start"],
                             closing=closing, rank=rank)
+        if late is None:
+            empty += 1
+            continue
         measured += 1
         if late["cycles"] > LATENCY_LIMIT:
             over += 1
 
-        # The root passes one token a cycle and each range needs one, so the
-        # ranges alone explain a miss only when more than the limit of them
-        # left ahead of this one after its closing read.
+        # The port takes one beat a cycle, so the ranges that left ahead of
+        # this one after its closing read explain that many cycles of the wait.
+        # Where the rest still exceeds the limit, the tree held the range.
         after = group["start"] + late["closing"]
         until = group["start"] + late["edge"]
         beats = busy([edge for edge, _ in group["beats"]], after, until)
-        late["cause"] = "ranges" if beats - 1 - late["rank"] > LATENCY_LIMIT else "tree"
+        late["cause"] = "ranges" if late["cycles"] - (beats - 1 - late["rank"]) <= LATENCY_LIMIT else "tree"
         late["text"] = ("%s%d ranges, range %d [%d,%d) at E0+%d, closing read E0+%d, %d before it on that read; "
                         "from the closing read to the range the root passed %d tokens and the port took %d beats "
                         "in %d cycles; %d page boundaries up to the range's end against %d reads per lane"
@@ -235,8 +252,8 @@ def latency(args):
         raise ProbeError("no stall-free row group with a range to measure")
 
     print("latency_probe: %d lanes, seed %d, %d cases, %d row groups, %d stall-free and measured, "
-          "%d stalled and excluded, %d over %d cycles" % (lanes, info["seed"], count, len(groups), measured,
-                                                          excluded, over, LATENCY_LIMIT))
+          "%d stalled and excluded, %d without a range, %d over %d cycles"
+          % (lanes, info["seed"], count, len(groups), measured, excluded, empty, over, LATENCY_LIMIT))
     for layout, (cycles, number, group, late) in sorted(worst.items()):
         print("WORST latency lanes=%d seed=%d layout=%s tree=0x%03x cycles=%d cause=%s case=%s group=%d :: %s"
               % (lanes, info["seed"], layout, group["tree"], cycles, late["cause"], group["case"], number,
