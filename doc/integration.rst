@@ -3,7 +3,7 @@ giant-pip integration notes
 
 giant-pip is a flat ASAP7 block with twelve SRAM macros, timed at 1.125 GHz at SS with its register port on a separate 100 MHz clock. These notes are for the engineer who places it in the scan engine. What the block does at its ports is in the interface specification (giant-pip interface), and how it is built is in the design plan (giant-pip design plan).
 
-Every figure below comes from run 25, a clean rebuild of the flow inputs of commit ``9ff2f24`` from a fresh clone (run record "Run 25: leaf clock nets cut to 60 um"). Its own checks ran at commit ``a4dd5d6``, whose checks equal those of ``ba3950f``, and its sign-off ran on the sign-off inputs of commit ``ba3950f``. Run 25 builds the block from synthesis through routing, the ECOs and the hand-off views. Its RTL is that of run 24, and its flow adds one step to the tree stage, which cuts every leaf clock net whose flops span more than 60 um and drives each part from a copy of its leaf buffer, so its clock tree, routing and ECOs differ from those of the earlier runs. The figures are taken from its final database, the hand-off views it wrote, its sign-off report and the outputs of its own checks. The model comparison, the abstract check and the IR picture were made afterwards from that database and those views with the scripts of commit ``ba3950f``, which equal those of ``9ff2f24``. The few figures that could not be taken from run 25 are marked with the run that made them. Sign-off gives SIGNOFF PASS on run 25, so the block is signed off. Two of the project's own checks, the latency and prune probes, miss and are listed under Known limits. Figures that rest on the SRAMs' typical-only Liberty view are estimates, and they are marked as such.
+Every figure below but the probes' comes from run 25, a clean rebuild of the flow inputs of commit ``9ff2f24`` from a fresh clone (run record "Run 25: leaf clock nets cut to 60 um"). Its own checks ran at commit ``a4dd5d6``, whose checks equal those of ``ba3950f``, and its sign-off ran on the sign-off inputs of commit ``ba3950f``. Run 25 builds the block from synthesis through routing, the ECOs and the hand-off views. Its RTL is that of run 24, and its flow adds one step to the tree stage, which cuts every leaf clock net whose flops span more than 60 um and drives each part from a copy of its leaf buffer, so its clock tree, routing and ECOs differ from those of the earlier runs. The figures are taken from its final database, the hand-off views it wrote, its sign-off report and the outputs of its own checks. The model comparison, the abstract check and the IR picture were made afterwards from that database and those views with the scripts of commit ``ba3950f``, which equal those of ``9ff2f24``. The few figures that could not be taken from run 25 are marked with the run that made them. Sign-off gives SIGNOFF PASS on run 25, so the block is signed off. Two of the project's own checks, the latency and prune probes, miss and are listed under Known limits. Figures that rest on the SRAMs' typical-only Liberty view are estimates, and they are marked as such.
 
 Outline and pins
 ----------------
@@ -198,16 +198,16 @@ The first hand-off figures, made on run 12 and superseded (31.77 mV, 4.54% at fu
 Sign-off
 --------
 
-Sign-off gives SIGNOFF PASS on run 25, with 30 checks passed and four that do not apply to the block. Every path meets setup and hold in both modes at SS, TT and FF (worst setup slack +6.0 ps at SS, worst hold slack +3.7 ps at FF and +17.3 ps at SS), and the electrical checks pass. Clock slew at TT is 46.4 ps at worst, and none of the 12,918 register clock pins is over the specification's 60 ps. The stream port registers lie within 20.6 ps of sign-off's mean ``clk`` arrival at SS, 17.1 ps at TT and 15.0 ps at FF, against 44.4 ps (none of 550 over). The record check passes against the figures that ``signoff run --record`` wrote for run 25.
+The block is not signed off, because two of the project's own checks miss their targets (Known limits, below). The ``signoff`` command gives SIGNOFF PASS on run 25, with 30 checks passed and four that do not apply to the block. Every path meets setup and hold in both modes at SS, TT and FF (worst setup slack +6.0 ps at SS, worst hold slack +3.7 ps at FF and +17.3 ps at SS), and the electrical checks pass. Clock slew at TT is 46.4 ps at worst, and none of the 12,918 register clock pins is over the specification's 60 ps. The stream port registers lie within 20.6 ps of sign-off's mean ``clk`` arrival at SS, 17.1 ps at TT and 15.0 ps at FF, against 44.4 ps (none of 550 over). The record check passes against the figures that ``signoff run --record`` wrote for run 25.
 
 Known limits
 ------------
 
 Of the project's own checks in run 25, the scan shift, ``make netlist-checks`` (the four-state reset runs, clock gating, threshold-voltage share and SRAM enables), the power ratios, the clock report, the power sources and the first-beat sweep pass, and the two probes miss. ``make clock-report`` puts the stream port registers from -22.2 to +14.3 ps of its mean ``clk`` arrival (622.3 ps) at SS and from -14.2 to +15.1 ps of its mean (319.2 ps) at FF, against a limit of 30 ps. The probes miss as below.
 
-- Latency probe. ``make latency-probe`` (seeds 1 to 20, run 25) found a range 37 cycles after its closing read, against the 16-cycle limit, with no lane stalled. That row group has seven lanes with 16-row pages every 18 rows and lane ``l`` starting at row ``11l``. At four, five and six lanes the worst figures are 29, 30 and 34 cycles. These are the worst of 17,593 stall-free row groups whose lanes cut rows at unrelated page boundaries. The tree passes one token a cycle for the union of the lanes' page boundaries, so the root falls behind the reads before any lane queue fills.
-- Prune probe. ``make prune-probe`` (seeds 1 to 20, run 25) took 1,810 cycles, against a limit under 300, for seven lanes of 256 passing pages with one-row pages every 20 rows and lane ``l`` at row ``3l`` under union, which gives 1,792 ranges. It took 1,038, 1,296 and 1,552 cycles at four, five and six lanes. The skip list leaves one range a cycle. With fewer than 300 ranges the tree still takes up to 1,044 cycles, because it passes one token a cycle for the union of the lanes' page boundaries.
+- Latency probe. ``make latency-probe`` finds a range 65 cycles after its closing read, against the 16-cycle limit, with no lane stalled, at six lanes (``TREE`` = 0x100, 11 pages of 24 rows every 27 rows, lane ``l`` starting ``4l`` rows after lane 0, every page passing) and at seven lanes (0x400, 9 pages of 22 rows every 24, ``3l``). At four and five lanes the worst figures are 46 cycles (0x010, 12 pages of 23 rows every 25, ``5l``) and 47 cycles (0x040, 9 pages of 28 rows every 33, ``7l``). In all four every node intersects but the root, which unites. These are the worst of a search over every layout of 2 to 18 evenly shifted pages of 1 to 40 rows with gaps of 0 to 8 rows under five trees, and of random and uneven layouts, so the true worst can be higher. The tree passes one token a cycle for the union of the lanes' page boundaries, so the tokens that the lane queues, node queues and head registers hold without a lane stalling wait ahead of the last ranges.
+- Prune probe. ``make prune-probe`` takes 1,810 cycles, against a limit under 300, for seven lanes of 256 passing one-row pages every 20 rows with lane ``l`` at row ``3l`` under union, and 1,038, 1,296 and 1,552 cycles at four, five and six lanes. On unrelated page boundaries the prune time is set by the lanes' pages and not by the number of ranges, because the root takes one token a cycle and each page that ends where no other lane's page ends costs one. The same pages under a tree whose root intersects two sides that never share a row give no range, and take 1,037, 1,295, 1,551 and 1,809 cycles.
 
-Where the lanes share their page boundaries, both rules hold, and sign-off's bench takes 272 cycles over the workload's layout in run 25. The interface specification states when lanes stall.
+Both probes ran on the RTL of release 1.5 at commit ``4e4062f`` (run record "Probes on unrelated page boundaries: the grid search"). Where the lanes share their page boundaries, both rules hold, and sign-off's bench takes 272 cycles over the workload's layout in run 25. The interface specification states when lanes stall.
 
 Idle power is 5.4% of full load and two-column power 42.3% of six-column in run 25's ``make power-ratios`` (estimates), against 15% and 45%. Run 25's hand-off IR report gives 2.18% on ``VDD`` and 2.40% on ``VSS`` at 1.25 times full load, taking full load over the workload's steady window (67.52 mW with 39 mW of SRAM full-rate figures added to their Liberty power), against a limit under 3%. Sign-off averages the whole workload run (53.1 mW) and gives 1.65% at full load against 2.4%. All of these figures are estimates.

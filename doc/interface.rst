@@ -185,9 +185,21 @@ The index stream can deliver one beat per cycle. The prune starts when the beat 
 
 ``idx_tready`` comes from a register and is low only in these cases: while ``HOLD`` is set and no row group is loading; from the acceptance of the beat with ``idx_tlast`` until the edge after the lanes' last reads (a lane with no pages counting as read at ``E0 + 3``); while a configuration write is being performed; during a core reset; and while the block is idle and asleep. An idle block wakes when it sees ``idx_tvalid`` high, and raises ``idx_tready`` two cycles later. So a beat offered in the first idle cycle is accepted, at the latest, on the third edge after it appears.
 
-A range leaves no later than 16 cycles after the read that closes it, while ``skip_tready`` is high, no lane is stalled and the enabled lanes cut rows at the same page boundaries. The read that closes a range ``[start, end)`` is the latest, over the lanes that feed the root through intersect or union nodes or through the side that a left or right node passes, of the read of that lane's first page ending after ``end``. Pages with a row count of 0 do not count. Where a lane has no such page, it is the read of the lane's last page, and a lane with no pages counts as read at ``E0 + 3``. A range that only the end of the pages closes waits for the last read of every enabled lane, because every node waits for both inputs' ends. Where the lanes cut rows at unrelated boundaries the bound does not hold. The tree passes one token a cycle for the union of the lanes' boundaries, so it falls behind the reads before any lane queue fills, and the project's probe finds ranges leaving up to 29, 30, 34 and 37 cycles after their closing reads at four, five, six and seven lanes with no lane stalled. A lane stalls only when its queue is full. That needs ``skip_tready`` low, or lanes that cut rows at different boundaries, since a node sends one token a cycle for the union of its inputs' boundaries. At four and six lanes, lanes that share page boundaries never stall while ``skip_tready`` is high. At five and seven lanes the lane on the root's right input (L4 or L6) waits at the root for tokens that pass two or three more merge levels, so it can stall even then. It reads page ``i`` up to one edge (five lanes) or three edges (seven lanes) after ``E0 + 3 + i``, which delays the next row group's first beat by as much, and ranges still leave within 16 cycles of the reads that close them.
+A range leaves no later than 16 cycles after the read that closes it, while ``skip_tready`` is high, no lane is stalled and the enabled lanes cut rows at the same page boundaries. The read that closes a range ``[start, end)`` is the latest, over the lanes that feed the root through intersect or union nodes or through the side that a left or right node passes, of the read of that lane's first page ending after ``end``. Pages with a row count of 0 do not count. Where a lane has no such page, it is the read of the lane's last page, and a lane with no pages counts as read at ``E0 + 3``. A range that only the end of the pages closes waits for the last read of every enabled lane, because every node waits for both inputs' ends. Where the lanes cut rows at unrelated boundaries the bound does not hold. The tree passes one token a cycle for the union of the lanes' boundaries, so every token that the lane queues, node queues and head registers hold without a lane stalling can wait ahead of a range. The worst cases that the project's probe has found are in the table below, for lanes whose pages all pass, are all of one size and period, and start a fixed number of rows after the lane before, with no lane stalled and the next row group offered at once. They are the worst of a search, not a bound. A lane stalls only when its queue is full. That needs ``skip_tready`` low, or lanes that cut rows at different boundaries, since a node sends one token a cycle for the union of its inputs' boundaries. At four and six lanes, lanes that share page boundaries never stall while ``skip_tready`` is high. At five and seven lanes the lane on the root's right input (L4 or L6) waits at the root for tokens that pass two or three more merge levels, so it can stall even then. It reads page ``i`` up to one edge (five lanes) or three edges (seven lanes) after ``E0 + 3 + i``, which delays the next row group's first beat by as much, and ranges still leave within 16 cycles of the reads that close them.
 
-A row group of 256 pages per lane, every page passing, takes under 300 cycles from the acceptance of its last index beat to the acceptance of its end beat while ``skip_tready`` is high, when the enabled lanes cut rows at the same page boundaries (270 to 274 cycles at four to seven lanes in the probe). On unrelated boundaries it takes longer. The skip list leaves one range a cycle, so a result of ``n`` ranges takes at least ``n`` cycles, and the tree passes one token a cycle for the union of the lanes' boundaries, so even a result of one range can take over 1,000 cycles. The probe's worst cases are 1,552 cycles at six lanes and 1,810 at seven (1,536 and 1,792 ranges), and 1,044 cycles for a result of under 300 ranges.
+=====  ========  ==============  =============  ============  ======================  ==================
+lanes  ``TREE``  pages per lane  rows per page  period, rows  lane ``l`` starts       cycles after the
+                                                              after lane 0, rows      closing read
+=====  ========  ==============  =============  ============  ======================  ==================
+4      0x010     12              23             25            ``5l``                  46
+5      0x040     9               28             33            ``7l``                  47
+6      0x100     11              24             27            ``4l``                  65
+7      0x400     9               22             24            ``3l``                  65
+=====  ========  ==============  =============  ============  ======================  ==================
+
+In each of these every node intersects but the root, which unites, and the skip list is one range that the last reads close.
+
+A row group of 256 pages per lane, every page passing, takes under 300 cycles from the acceptance of its last index beat to the acceptance of its end beat while ``skip_tready`` is high, when the enabled lanes cut rows at the same page boundaries (270 to 274 cycles at four to seven lanes in the probe). On unrelated boundaries the time is set by the lanes' pages and not by the number of ranges. The root takes one token a cycle, and each page that ends at a row where no other lane's page ends costs it one, so a prune can take about 256 cycles per enabled lane. The probe's worst cases are 1,038, 1,296, 1,552 and 1,810 cycles at four, five, six and seven lanes, for one-row pages every 20 rows with lane ``l`` at row ``3l`` under union, which gives 1,024 to 1,792 ranges. The same pages under a tree whose other nodes unite and whose root intersects give no range at all, since the root's two sides never share a row, and take 1,037, 1,295, 1,551 and 1,809 cycles.
 
 Resets
 ------

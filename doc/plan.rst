@@ -33,7 +33,7 @@ A node holds one head token from each input. It forms one output token covering 
 
 For example, with L0 passing ``[20,30)``, ``[40,50)``, ``[60,70)``, ``[80,90)`` and L1 failing rows 0 to 80 and passing from 80 to 1000, an intersect node receives L0's eight tokens and L1's tokens ``[0,20)`` out, ``[20,80)`` out and ``[80,1000)`` in. It sends out tokens for rows up to 80 and then ``[80,90)`` in, whatever the queues' fill, because the node only ever looks at the two heads.
 
-Every queue merges an incoming token into its tail entry when that entry is not the one being read (two or more entries held). An out token is replaced by whatever follows it, and an in token absorbs a following in token that starts where it ends. So a stalled stream collapses into a few long tokens instead of filling its queue, and when nothing stalls every page still reaches the next node at once. A queue that is read every cycle never holds two entries, so the node's head registers also absorb the next token of their queue when both pass and the next starts where the head ends. A passing run then moves up the tree as one token, which keeps ranges on lanes with different page boundaries within the latency budget. With every page passing, the six lanes' tokens collapse as fast as the root falls behind, and a row group takes about 256 cycles plus the pipeline.
+Every queue merges an incoming token into its tail entry when that entry is not the one being read (two or more entries held). An out token is replaced by whatever follows it, and an in token absorbs a following in token that starts where it ends. So a stalled stream collapses into a few long tokens instead of filling its queue, and when nothing stalls every page still reaches the next node at once. A queue that is read every cycle never holds two entries, so the node's head registers also absorb the next token of their queue when both pass and the next starts where the head ends. A passing run then moves up the tree as one token. With every page passing and each lane's pages touching, the six lanes' tokens collapse as fast as the root falls behind, and a row group takes about 256 cycles plus the pipeline. Passing pages with gaps between them cannot merge, so on unrelated boundaries the root takes one token a cycle for every page that ends where no other lane's page ends. Ranges then wait behind the tokens that the queues hold, and a row group can take about 256 cycles per lane. The interface specification gives the figures.
 
 The skip writer keeps one open range. An in token that starts where the open range ends extends it, and any other token closes it. The ranges on ``skip_tdata`` are therefore sorted, disjoint and maximal, and the same row sets always give the same skip list, whatever the back-pressure. The end token closes the open range and adds the end beat.
 

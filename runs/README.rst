@@ -167,7 +167,9 @@ a core reset: SIGNOFF OPEN, the clock pin slew at TT missing on three pins of
 one long leaf net, and every own check passing but the two probes. ``run25_leaf_split.rst``
 records the rebuild of commit ``9ff2f24``, whose tree stage cuts leaf clock
 nets wider than 60 um: SIGNOFF PASS, and every own check passing but the two
-probes.
+probes. ``probes_grid.rst`` records the probes' search of evenly shifted and
+uneven layouts on the RTL of release 1.5, which gives the listed latency and
+prune-time figures on unrelated page boundaries.
 
 ``route.png`` shows run 25: SRAMs in grey, cells in blue, M4 wires in
 green and M5 in red.
