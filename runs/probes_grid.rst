@@ -23,12 +23,12 @@ The latency probe now also runs a grid: every layout of 2 to 18 pages of 1
 to 40 rows, with gaps of 0 to 8 rows and every shift from 1 row up to the
 period, under five trees (every node intersect, every node union, the root
 unites and the others intersect, the root intersects and the others unite,
-the workload tree). That is 2,848,668 row groups over 150 shards per lane
-count. A further 20 seeds draw uneven layouts around the grid, each lane with
-its own size, gap, start and page count. The prune probe runs its layouts
-under the same five trees. ``probe_timing.py`` now pairs the log's events
-with row groups by bisection, because the grid's shards took 100 s each to
-measure, and the summary runs once over all sweeps.
+the workload tree). That is 2,848,668 row groups over the four lane counts,
+in 150 shards each. A further 20 seeds draw uneven layouts around the grid,
+each lane with its own size, gap, start and page count. The prune probe runs
+its layouts under the same five trees. ``probe_timing.py`` now pairs the
+log's events with row groups by bisection, because the grid's shards took
+100 s each to measure, and the summary runs once over all sweeps.
 
 Latency
 -------
