@@ -3,7 +3,7 @@ giant-pip integration notes
 
 giant-pip is a flat ASAP7 block with twelve SRAM macros, timed at 1.125 GHz at SS with its register port on a separate 100 MHz clock. These notes are for the engineer who places it in the scan engine. What the block does at its ports is in the interface specification (giant-pip interface), and how it is built is in the design plan (giant-pip design plan).
 
-Every figure below but the probes' comes from run 25, a clean rebuild of the flow inputs of commit ``9ff2f24`` from a fresh clone (run record "Run 25: leaf clock nets cut to 60 um"). Its own checks ran at commit ``a4dd5d6``, whose checks equal those of ``ba3950f``, and its sign-off ran on the sign-off inputs of commit ``ba3950f``. Run 25 builds the block from synthesis through routing, the ECOs and the hand-off views. Its RTL is that of run 24, and its flow adds one step to the tree stage, which cuts every leaf clock net whose flops span more than 60 um and drives each part from a copy of its leaf buffer, so its clock tree, routing and ECOs differ from those of the earlier runs. The figures are taken from its final database, the hand-off views it wrote, its sign-off report and the outputs of its own checks. The model comparison, the abstract check and the IR picture were made afterwards from that database and those views with the scripts of commit ``ba3950f``, which equal those of ``9ff2f24``. The few figures that could not be taken from run 25 are marked with the run that made them. Sign-off gives SIGNOFF PASS on run 25, so the block is signed off. Two of the project's own checks, the latency and prune probes, miss and are listed under Known limits. Figures that rest on the SRAMs' typical-only Liberty view are estimates, and they are marked as such.
+Every figure below but the probes' comes from run 25, a clean rebuild of the flow inputs of commit ``9ff2f24`` from a fresh clone (run record "Run 25: leaf clock nets cut to 60 um"). Its own checks ran at commit ``a4dd5d6``, whose checks equal those of ``ba3950f``, and its sign-off ran on the sign-off inputs of commit ``ba3950f``. Run 25 builds the block from synthesis through routing, the ECOs and the hand-off views. Its RTL is that of run 24, and its flow adds one step to the tree stage, which cuts every leaf clock net whose flops span more than 60 um and drives each part from a copy of its leaf buffer, so its clock tree, routing and ECOs differ from those of the earlier runs. The figures are taken from its final database, the hand-off views it wrote, its sign-off report and the outputs of its own checks. The model comparison, the abstract check and the IR picture were made afterwards from that database and those views with the scripts of commit ``ba3950f``, which equal those of ``9ff2f24``. The few figures that could not be taken from run 25 are marked with the run that made them. Sign-off gives SIGNOFF PASS on run 25, but the block is not signed off. Two of the project's own checks, the latency and prune probes, miss and are listed under Known limits. Figures that rest on the SRAMs' typical-only Liberty view are estimates, and they are marked as such.
 
 Outline and pins
 ----------------

@@ -185,7 +185,7 @@ The index stream can deliver one beat per cycle. The prune starts when the beat 
 
 ``idx_tready`` comes from a register and is low only in these cases: while ``HOLD`` is set and no row group is loading; from the acceptance of the beat with ``idx_tlast`` until the edge after the lanes' last reads (a lane with no pages counting as read at ``E0 + 3``); while a configuration write is being performed; during a core reset; and while the block is idle and asleep. An idle block wakes when it sees ``idx_tvalid`` high, and raises ``idx_tready`` two cycles later. So a beat offered in the first idle cycle is accepted, at the latest, on the third edge after it appears.
 
-A range leaves no later than 16 cycles after the read that closes it, while ``skip_tready`` is high, no lane is stalled and the enabled lanes cut rows at the same page boundaries. The read that closes a range ``[start, end)`` is the latest, over the lanes that feed the root through intersect or union nodes or through the side that a left or right node passes, of the read of that lane's first page ending after ``end``. Pages with a row count of 0 do not count. Where a lane has no such page, it is the read of the lane's last page, and a lane with no pages counts as read at ``E0 + 3``. A range that only the end of the pages closes waits for the last read of every enabled lane, because every node waits for both inputs' ends. Where the lanes cut rows at unrelated boundaries the bound does not hold. The tree passes one token a cycle for the union of the lanes' boundaries, so every token that the lane queues, node queues and head registers hold without a lane stalling can wait ahead of a range. The worst cases that the project's probe has found are in the table below, for lanes whose pages all pass, are all of one size and period, and start a fixed number of rows after the lane before, with no lane stalled and the next row group offered at once. They are the worst of a search, not a bound. A lane stalls only when its queue is full. That needs ``skip_tready`` low, or lanes that cut rows at different boundaries, since a node sends one token a cycle for the union of its inputs' boundaries. At four and six lanes, lanes that share page boundaries never stall while ``skip_tready`` is high. At five and seven lanes the lane on the root's right input (L4 or L6) waits at the root for tokens that pass two or three more merge levels, so it can stall even then. It reads page ``i`` up to one edge (five lanes) or three edges (seven lanes) after ``E0 + 3 + i``, which delays the next row group's first beat by as much, and ranges still leave within 16 cycles of the reads that close them.
+A range leaves no later than 16 cycles after the read that closes it, while ``skip_tready`` is high, no lane is stalled and the enabled lanes cut rows at the same page boundaries. The read that closes a range ``[start, end)`` is the latest, over the lanes that feed the root through intersect or union nodes or through the side that a left or right node passes, of the read of that lane's first page ending after ``end``. Pages with a row count of 0 do not count. Where a lane has no such page, it is the read of the lane's last page, and a lane with no pages counts as read at ``E0 + 3``. A range that only the end of the pages closes waits for the last read of every enabled lane, because every node waits for both inputs' ends. Where the lanes cut rows at unrelated boundaries the bound does not hold. The tree passes one token a cycle for the union of the lanes' boundaries, so every token that the lane queues, node queues and head registers hold without a lane stalling can wait ahead of a range. The worst cases that the project's probe has found are in the table below, for lanes whose pages all pass, are all of one size and period, and start a fixed number of rows after the lane before, with no lane stalled and the next row group offered at once. They are the worst of a search, not a bound. A lane stalls only when its queue, counting the reads still in its pipeline, is full. That needs ``skip_tready`` low, or lanes that cut rows at different boundaries, since a node sends one token a cycle for the union of its inputs' boundaries. At four and six lanes, lanes that share page boundaries never stall while ``skip_tready`` is high. At five and seven lanes the lane on the root's right input (L4 or L6) waits at the root for tokens that pass two or three more merge levels, so it can stall even then. It reads page ``i`` up to one edge (five lanes) or three edges (seven lanes) after ``E0 + 3 + i``, which delays the next row group's first beat by as much, and ranges still leave within 16 cycles of the reads that close them.
 
 =====  ========  ==============  =============  ============  ======================  ==================
 lanes  ``TREE``  pages per lane  rows per page  period, rows  lane ``l`` starts       cycles after the
